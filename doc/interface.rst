@@ -1,0 +1,198 @@
+Interface
+=========
+
+``tmr_hub`` connects one cluster of three 64-bit cores to the SoC's coherent
+interconnect. Each core sees the hub as its whole memory system over AXI4
+with ACE snoop channels, and the interconnect sees one ACE master. This page
+gives every port and register, what is seen at the ports, and the outcome
+wherever two requests meet on one address or resource.
+
+Ports
+-----
+
+All widths are in bits. Direction is seen from the hub. Every output is
+driven from a register, and every input is registered at the pin. A core
+port uses one of the prefixes ``a_``, ``b_`` and ``c_``, written ``x_``
+below.
+
+Clocks, resets, test and sideband
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== === ===== ========================================================
+port                 dir width description
+==================== === ===== ========================================================
+``clk``              in  1     core clock, 1.125 GHz
+``rst_n``            in  1     ``clk`` domain reset, active low, asynchronous at the pin
+``pclk``             in  1     APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``          in  1     ``pclk`` domain reset, active low, asynchronous at the pin
+``test_mode``        in  1     1 in scan shift and capture; 0 in functional operation
+``scan_en``          in  1     scan shift enable
+``scan_in``          in  16    scan chain inputs
+``scan_out``         out 16    scan chain outputs
+``sys_irq``          in  8     interrupts, replayed to every core as ``x_irq``
+``sys_reset_req``    out 1     cluster reset request after a quiesce
+``sys_error``        out 1     a transaction timed out in triple mode
+==================== === ===== ========================================================
+
+Core port (``x_`` is ``a_``, ``b_`` or ``c_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI and ACE channels keep their usual names and meaning. The hub is
+the slave on AW, AR, W, CR and CD, and the master on R, B and AC.
+
+========================================================================== === ===== =================================================
+port                                                                       dir width description
+========================================================================== === ===== =================================================
+``x_awvalid`` ``x_awready``                                                in  out   write address handshake
+``x_awid`` ``x_awaddr`` ``x_awlen`` ``x_awsize`` ``x_awburst`` ``x_awlock``  in  83    6, 40, 8, 3, 2, 1, then 4, 3, 4, 4 for cache,
+``x_awcache`` ``x_awprot`` ``x_awqos`` ``x_awregion`` ``x_awsnoop``                    prot, qos, region, then snoop 3, domain 2, bar 2,
+``x_awdomain`` ``x_awbar`` ``x_awunique``                                              unique 1
+``x_arvalid`` ``x_arready``                                                in  out   read address handshake
+``x_arid`` ... ``x_arbar``                                                 in  83    as AW, with a 4-bit ``x_arsnoop`` and no unique
+``x_wvalid`` ``x_wready`` ``x_wdata`` ``x_wstrb`` ``x_wlast``              in  145   write data, 128 data and 16 strobe bits
+``x_rvalid`` ``x_rready`` ``x_rid`` ``x_rdata`` ``x_rresp`` ``x_rlast``    out 139   read data; ``x_rresp`` is 4 bits (ACE)
+``x_bvalid`` ``x_bready`` ``x_bid`` ``x_bresp``                            out 8     write response
+``x_acvalid`` ``x_acready`` ``x_acaddr`` ``x_acsnoop`` ``x_acprot``        out 47    snoop address
+``x_crvalid`` ``x_crready`` ``x_crresp``                                   in  5     snoop response
+``x_cdvalid`` ``x_cdready`` ``x_cddata`` ``x_cdlast``                      in  129   snoop data
+``x_rack`` ``x_wack``                                                      in  1     read and write acknowledgements
+``x_st_req_valid`` ``x_st_req_write`` ``x_st_req_addr``                    out 1+1+12 state request, beat address 0 to 2,239
+``x_st_req_wdata``                                                         out 128   state write data
+``x_st_req_ready``                                                         in  1     core accepts state requests
+``x_st_rsp_valid`` ``x_st_rsp_rdata``                                      in  1+128 state read data, in request order
+``x_halt_req``                                                             out 1     halt at the next instruction boundary while 1
+``x_halted``                                                               in  1     core is halted
+``x_core_rst_n``                                                           out 1     core reset, active low
+``x_irq``                                                                  out 8     replayed ``sys_irq``
+========================================================================== === ===== =================================================
+
+Interconnect port (``m_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The m_ port carries the same channels in the other direction: the hub
+drives AW, AR, W, CR, CD, ``m_rack`` and ``m_wack``, and receives R, B and AC.
+The signal names are those of the core port with ``m_`` in front.
+
+APB slave
+~~~~~~~~~
+
+================ === ===== ===========================================
+port             dir width description
+================ === ===== ===========================================
+``apb_psel``     in  1     select
+``apb_penable``  in  1     access phase
+``apb_pwrite``   in  1     write
+``apb_paddr``    in  12    byte address
+``apb_pwdata``   in  32    write data
+``apb_pstrb``    in  4     write strobes; only 4'hF is accepted
+``apb_prdata``   out 32    read data
+``apb_pready``   out 1     transfer complete
+``apb_pslverr``  out 1     transfer failed
+================ === ===== ===========================================
+
+Port timing
+-----------
+
+Core and state ports have 360 ps of the 889 ps cycle outside the hub in each
+direction, the m_ and ``sys_`` ports 440 ps, and the APB port 5 ns of the
+10 ns ``pclk`` cycle. Budgets count from the mean clock arrival at the port
+registers. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 5 fF.
+
+What the cores see
+------------------
+
+Inbound replay. R, B and AC beats from the interconnect, ``sys_irq``, the
+five readies that the hub grants (``x_awready``, ``x_arready``,
+``x_wready``, ``x_crready``, ``x_cdready``) and ``x_halt_req`` are written
+once per cycle into each core's delay line. Core *i* sees them at
+its port ``7 + offset(i)`` cycles after they are at the m_ pins (one cycle
+of input register, then six through the line). The offsets are set between
+0 and 32 in the OFFSET register. The three cores therefore see the same
+sequence, cycle for cycle, shifted by their offsets.
+
+Outbound vote. A beat that a core sends in a cycle when its replayed ready
+is 1 is taken. The copies of a beat are released together and voted, and
+the voted beat is at the m_ port four cycles after the latest copy was at
+its core port. With offsets 0/16/32, core A's copy of a beat reaches m_
+36 cycles after A sent it.
+
+Throughput. Each outbound channel takes one beat a cycle from every core,
+and every inbound channel delivers one beat a cycle. A grant is withheld
+only while 48 grants of the channel are outstanding, or for AR and AW while
+the transaction table is full.
+
+Integration rules for the cores
+-------------------------------
+
+The hub relies on these rules, and a core that breaks one is flagged as
+faulty:
+
+* A core's outputs depend only on its state and on the inputs at its port.
+  Nothing else (a timer, a free-running counter, an asynchronous input)
+  may change what it sends or when.
+* ``x_rready``, ``x_bready`` and ``x_acready`` are 1 whenever the core is
+  out of reset, halted or not. A core that holds one of them at 0 while
+  the hub presents a beat has disagreed.
+* ``x_rack`` follows each R burst's last beat and ``x_wack`` each B beat,
+  as ACE requires.
+* ``x_halted`` is reported only at an instruction boundary with every read,
+  write and refill of the core complete and its RACKs and WACKs sent. A
+  halted core changes no state except through snoops and the state port,
+  and it answers snoops.
+* From reporting halted until ``x_halt_req`` falls, ``x_st_req_ready`` stays
+  at 1. Reads are answered in order on ``x_st_rsp_valid``, with no
+  backpressure.
+* When ``x_halt_req`` falls, every core clears all state that is not
+  copied but changes its timing (instruction cache, TLBs, branch
+  predictors, prefetchers) before its first instruction, so that the three
+  cores restart with identical cycle behaviour.
+
+State beats are numbered 0 to 63 for the architectural registers, 64 + *s*
+for the tags and states of L1 set *s* (4 ways, 64-byte lines), and
+192 + 16 *s* + *k* for data beat *k* of set *s*, 2,240 beats in all.
+
+Integration rules for the SoC
+-----------------------------
+
+* ``rst_n`` may be asserted in mid-traffic only together with a reset of
+  the interconnect port, because a reset hub forgets open transactions.
+* ``m_rready`` and ``m_bready`` are 1 whenever the hub is out of reset.
+  ``m_acready`` depends only on the hub's snoop entries and on the last
+  phases of a resynchronization, never on the hub's own reads or writes.
+* ``sys_reset_req`` asks for a reset of the cluster and the hub. The hub
+  has finished every transaction on the m_ port when it is asserted.
+
+Where requests meet
+-------------------
+
+=============================================== =====================================================================
+case                                            outcome
+=============================================== =====================================================================
+R, B and AC beats in one cycle                  They enter one bundle and reach each core in the same cycle, in the
+                                                order in which they were at the m_ pins.
+Snoop during the state copy                     The snoop reaches both majority cores in the same cycle. A set that
+                                                was read before or while the snoop is open is copied again in the
+                                                final pass, so the restored core gets the state after the snoop.
+Snoop during the drain, final pass or an        ``m_acready`` is 0 from when the table and the AR, AW and W buffers
+offset change                                   are empty until the phase ends. Snoops already accepted complete.
+Snoop to a line with an outstanding write       The hub orders neither: the snoop and the write pass through separate
+                                                pools and separate egress stalls, and the interconnect orders them as
+                                                ACE requires. The CR is the cores' voted answer.
+Two cores disagree in one cycle                 The hub cannot tell which copy is good. It quiesces the m_ port and
+                                                asserts ``sys_reset_req``. One core disagreeing on several channels in
+                                                one cycle is one disagreement.
+A core disagrees in dual mode                   Quiesce, then ``sys_reset_req``.
+Log full                                        New entries are dropped and counted in LOGSTAT; the counters still
+                                                count.
+APB access during a ``clk`` reset               Completes with ``apb_pslverr`` and read data 0, and changes nothing.
+``rst_n`` alone                                 The ``clk`` domain returns to its reset state two or three cycles after
+                                                ``rst_n`` falls (synchronizer). From then every ready and valid at the
+                                                core and m_ ports is 0 and every ``x_core_rst_n`` is 0. Settings return
+                                                to their reset values.
+``presetn`` alone                               The APB slave returns to idle. An access in flight completes in the
+                                                ``clk`` domain and its response is dropped. Voting goes on.
+First access after a reset ends                 Accepted. The first cycle with readies at 1 is the third ``clk`` edge
+                                                after ``rst_n`` rises; the first APB access may start in the first
+                                                ``pclk`` cycle after ``presetn`` rises and waits for the synchronizer.
+OFFSET written while ``cores_run`` is 1          ``apb_pslverr``; the offsets do not change.
+=============================================== =====================================================================

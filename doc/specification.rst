@@ -1,0 +1,240 @@
+TMR hub specification
+=====================
+
+The TMR hub sits between one cluster of three 64-bit cores and the SoC's
+coherent interconnect. The three cores run the same program, each a fixed
+number of cycles behind the first, and the hub makes them look like one
+reliable ACE master. Every request, write beat and snoop response that
+leaves the cluster is voted bitwise, two out of three, before it reaches
+the interconnect, and everything that comes back is replayed to each core
+at its own delay. A core that disagrees is dropped, the cluster runs on in
+dual mode, and the dropped core is restored from the other two and rejoins
+the vote.
+
+We follow the auto-recovery delayed triple-core lockstep processor
+(the reference paper, sections II and III) for the staggered core delays,
+the hand-over of the lead role, the degraded dual mode and the recovery of
+a core from architectural state at a pipeline flush. The paper's lead core
+drove a single AHB bus and rolled memory back after its own errors. Here
+the bus is coherent and nothing leaves the cluster unvoted, so no rollback
+is needed.
+
+The block is ``tmr_hub``, built flat in ASAP7 with 24 SRAM macros and about
+50,000 standard cells. The ports and registers are given in the interface
+page, and the cycle-level contract between the units in the
+microarchitecture page.
+
+Operation
+---------
+
+Replay in
+~~~~~~~~~
+
+The interconnect's R, B and AC beats, ``sys_irq``, the readies that the hub
+grants on the five outbound channels and the halt command form one bundle
+of 211 bits per cycle. The bundle is written once, in hub time, into a
+delay line in each core group, and read back at that core's offset (0 to
+32 cycles). So every core sees the same input sequence, cycle for cycle,
+and a beat reaches all three lines whichever core asked for it. This only
+works if the cores take every inbound beat in the cycle it is presented,
+which is an integration rule: ``x_rready``, ``x_bready`` and ``x_acready``
+stay at 1 whenever a core is out of reset.
+
+Collect out and vote
+~~~~~~~~~~~~~~~~~~~~
+
+A core's AW, AR, W, CR and CD beats enter that core's skew buffer, one FIFO
+per channel. Because the inputs are the same, beat *k* of a channel arrives
+from core *i* exactly offset(*i*) cycles after the lead's, so each FIFO
+releases its head at its arrival plus the latest offset minus its own. The
+three copies then leave their three edges of the die in the same cycle.
+The voter forms the bitwise majority and a disagreement flag per core in
+one cycle. A silent core or one with an extra beat shows as a valid bit
+that differs. RACK and WACK are voted the same way, as one-bit channels.
+
+For example, with offsets 0/16/32 a write beat sent by core A in cycle 100
+is held 32 cycles, B's copy (cycle 116) 16 cycles and C's (cycle 132) none,
+and all three are released in cycle 134. The voted beat is at ``m_wdata`` in
+cycle 136.
+
+Egress and credits
+~~~~~~~~~~~~~~~~~~
+
+When the interconnect holds a ready low, a stall is sent to the three edges
+with equal latency, and a three-entry skid behind the vote takes the beats
+already released. Channels stall independently, so a snoop response never
+waits behind a write. The hub grants a channel's ready to the cores only
+while fewer than 48 grants are outstanding. Each grant is returned once, at
+the vote slot of the latest configured offset: at once when the majority
+shows no beat, otherwise when the voted beat leaves the skew buffers.
+
+Tracker
+~~~~~~~
+
+Every voted AR and AW takes an entry in a table of ``TRACKER_ENTRIES``
+(24), reserved before the beat enters its m_ output register. The entry is
+freed when the last R beat or the B beat enters the inbound bundle. Snoops
+take entries from a separate pool of eight, held from AC acceptance until
+the voted CR, or the last CD beat when the CR promised data. ``m_acready``
+depends on the snoop pool alone. An entry older than the programmed window
+times out.
+
+Modes
+~~~~~
+
+The hub starts in triple mode. A disagreement drops the flagged core and
+logs it, and the hub enters dual mode, where a beat is issued only if both
+copies agree. If the dropped core was the lead, the lead role moves to the
+surviving core with the smaller offset. The lead is reported in STATUS and
+changes no counter, because the tracker allocates at the vote and credits
+return at the latest slot. A second disagreement, or a timeout in dual mode,
+quiesces the m_ port: no new AR or AW, open W bursts completed with strobes
+0, promised CD bursts finished, open snoops answered with CR error, owed
+RACKs and WACKs driven, R and B accepted and discarded. Then
+``sys_reset_req`` is asserted.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+With resynchronization enabled, dual mode starts a resync at once. The
+halt command enters the bundle, so both majority cores halt at the same
+instruction boundary, and the dropped core is reset and comes up halted.
+Once the transaction table is empty and every acknowledgement is voted,
+snoops are held off, the delay lines drain, and the two majority cores are
+set to the larger of their two offsets, so snoops and state reads reach both
+in the same cycle. Snoops are accepted again, and the state engine copies
+2,240 state beats: 64 of architectural registers, 128 of L1 tags and states
+and 2,048 of L1 data. Each beat is read from both majority cores, compared,
+staged in four 128x64 SRAMs and written into the dropped core. Sets that a
+snoop touched after or while they were read are copied again in a final
+pass with snoops held off. The offsets are then restored, and the release
+is replayed, so the three cores restart at the same instruction with their
+configured stagger.
+
+Clocks, modes and resets
+------------------------
+
+=========== ========= ================================================= ==================
+clock       port      period                                            domain
+=========== ========= ================================================= ==================
+``clk``     ``clk``   889 ps (1.125 GHz) at SS, 0.63 V, 100 C            all but the APB slave
+``pclk``    ``pclk``  10 ns, asynchronous to ``clk``                    APB slave
+=========== ========= ================================================= ==================
+
+In functional mode (``func``) ``test_mode`` and ``scan_en`` are 0. In scan
+shift (``shift``) both are 1 and both clocks run at 10 ns. Timing is checked
+at the kit's SS, TT and FF corners with 27 ps setup and 8 ps hold
+uncertainty, 5% derates on cells and nets, and 10% on the SRAMs, whose
+timing view is typical only.
+
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes a
+two-flop synchronizer and reaches the logic as a synchronous reset, because
+no ASAP7 scan flop has an asynchronous reset. ``test_mode`` holds the
+synchronized resets inactive during shift. The only crossings between
+``clk`` and ``pclk`` are the APB request and acknowledge levels, each
+through a two-flop synchronizer, with the request and response data held
+stable while the level is up.
+
+Sizes and margins
+-----------------
+
+Delay line. The line must hold the 32-cycle offset, the line latency and
+the pairing of two bundles a word: 32 + 6 + 2 = 40 bundles, against 128 in
+two 64x256 SRAMs (two 256-bit bundle slots a word).
+
+Skew FIFOs. A grant given at hub time *t* returns at the vote slot of the
+latest offset, 6 (line) + 32 (offset) + 2 (port register and head) = 40
+cycles later, plus up to two cycles of voter pipeline for a voted beat. At
+one grant a cycle about 42 grants are outstanding, below the 48 that the
+FIFOs hold, so one beat a cycle is sustained at the largest offset
+(18 GB/s at 16 bytes and 1.125 GHz).
+
+Vote latency. The latest copy of a beat passes the port register, the FIFO
+head, the transport register at the voter and the m_ output register: four
+cycles, one under the five allowed. About 1,360 bits (AW 83, AR 83, W 145,
+CR 5, CD 129, RACK and WACK, with valids, from three cores) meet at the
+voter.
+
+Tracker. A read holds its entry from issue until its last R beat enters the
+bundle, about the interconnect's latency plus the burst. At one four-beat
+read and one four-beat write every four cycles and about 60 cycles of
+latency, about 15 read and 15 write entries are busy. The table size was
+set after the trial synthesis (see the README).
+
+Resynchronization budget. From the halt request: 16 cycles for the cores to
+halt (the testbench's core model), the drain with the line latency and the
+largest offset (about 45), 2,240 beats at one a cycle, about 30 cycles of
+pipeline and 38 for the restore and the staggered release: about 2,370 of
+the 2,500 cycles allowed, without snoop traffic.
+
+Floorplan
+---------
+
+The core area follows from 53% starting utilization, counted as cells plus
+macros over the core. The macros take 30,157 um2 (18 x 33.25 x 46.8 um,
+4 x 16.72 x 21.6 um and 2 x 8.36 x 42.0 um), and the cells about 11,000 to
+13,000 um2, so the core is about 80,000 um2, near 283 um square. The outline
+is fixed at RTL freeze from the synthesized area.
+
+Each core's six 64x256 SRAMs sit against its own edge next to its pins:
+core A in two columns on the west, core C in two columns on the east, core
+B in three pairs along the north, turned so their clock pins face south.
+SRAMs stand in facing pairs whose pin edges share a datapath channel of at
+least 20 um. Only R0, MX, MY and R180 are used, so the M4 pins stay
+horizontal. The state engine and its four 128x64 SRAMs are in the centre,
+the voter, ingress and clock root at the south centre beside the m_ pins,
+and the APB block with the two 256x32 log SRAMs in the south-west corner
+beside the APB pins. Signals route on M1 to M7, and M8 and M9 carry power.
+
+Each core edge carries 940 pins. On a 283 um edge with pins on M4 and M6
+alternately (48 and 64 nm pitch), that is about 2.3 free tracks a pin.
+
+Clock tree
+----------
+
+One tree runs from the ``clk`` pin on the south edge to every ``clk`` flop
+and all 24 SRAM clock pins. Five clock gates sit at the root: one for each
+core group, one for the state engine and one for the tracker. The port
+registers, voter, ingress, mode control and registers block are on the
+free-running branch. The core-group gates open together in the cycle before
+an inbound event is written and whenever a port register holds a valid
+beat, and a group's gate closes only after its offset plus the line latency
+with its FIFOs empty. Every root gate is open during reset and in shift.
+Payload registers elsewhere use gates that synthesis infers.
+
+Clock buffers and gates are LVT, and the trunks run on M5 to M7 with a
+non-default rule, because a 300 um trunk in RVT at SS alone takes most of
+the 350 ps insertion budget. The SRAM clock pins (25 fF each) get their own
+final buffers and are clocked 20 to 30 ps ahead of the registers that write
+them at every corner, so the SRAM's 50 ps input hold (63 ps with derate and
+uncertainty) needs at most two hold buffers an input. Setup into the SRAMs
+has over 500 ps to spare. Skew is held to 80 ps and insertion to 350 ps at
+SS, per branch and per macro. ``pclk`` has a small tree of its own.
+
+Power and scan
+--------------
+
+Rails follow the rows on M1 and M2, M5 straps cover the SRAMs' M4 supply
+pins, M6 and M7 straps stay sparse for routing, and M8 and M9 form the top
+mesh. The block is fed at the SoC's bump sites, one each rail every 50 um.
+Static drop is held to 2.5% per rail with 4 mW per 64x256 SRAM and 2 mW per
+smaller one.
+
+Sixteen scan chains are stitched by location after placement, with the
+``pclk`` flops on chains of their own and no chain ending on a
+synchronizer's first stage. Hold buffers stay under 10% of cell area, SLVT
+cells under 25% of cells, and idle standard-cell power (cores locked, no
+traffic) under 15% of full load.
+
+Verification
+------------
+
+The testbench has three core models that run one program from one seed,
+an interconnect model with memory, snoops and a protocol checker, an APB
+master, and error injection on any core's outputs or state reads. The
+reference model in ``model/`` predicts every voted beat, the flags and the
+mode sequence, and the testbench checks the m_ port against it. Two Murphi
+models check the protocol: a message model of voting, lead hand-over, dual
+mode, resynchronization with snoops and quiesce, and a cycle model of the
+state engine's pipeline with its re-copy map. The runs and what they check
+are listed in the verification page.
