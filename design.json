@@ -7,11 +7,18 @@
     "rtl/sram_64x256.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_256x32.sv",
+    "rtl/hub_delay_line.sv",
+    "rtl/hub_release_schedule.sv",
+    "rtl/hub_skew_fifo.sv",
     "rtl/hub_core_group.sv",
     "rtl/hub_ingress.sv",
+    "rtl/hub_vote_lane.sv",
+    "rtl/hub_skid.sv",
     "rtl/hub_voter.sv",
+    "rtl/hub_age_order.sv",
     "rtl/hub_tracker.sv",
     "rtl/hub_mode_ctrl.sv",
+    "rtl/hub_state_order.sv",
     "rtl/hub_state_engine.sv",
     "rtl/hub_csr.sv",
     "rtl/hub_apb.sv",
@@ -19,25 +26,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tmr_hub_tb",
-    "files": ["tb/scratch_tb.sv"],
+    "files": [
+      "tb/scratch_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/hub_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tmr_hub.func.sdc"]},
-  "goal": {"figure": "bench_write_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tmr_hub.common.sdc",
+      "constraints/tmr_hub.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_write_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

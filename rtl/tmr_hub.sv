@@ -509,6 +509,7 @@ module tmr_hub
   mode_t mode;
   logic quiesce;
   logic quiesce_done;
+  logic quiesce_complete;
   logic resync_start;
   logic resync_done;
   logic state_mismatch;
@@ -711,6 +712,9 @@ module tmr_hub
     .clock_request(tracker_clock_request)
   );
 
+  // The reset request also waits for the interconnect's last R and B
+  assign quiesce_complete = quiesce_done & rw_empty;
+
   // Modes, offsets and root gate enables
   hub_mode_ctrl u_mode_ctrl (
     .clk(clk),
@@ -723,7 +727,7 @@ module tmr_hub
     .cores_run(cores_run),
     .offset_config(offset_config),
     .resync_done(resync_done),
-    .quiesce_done(quiesce_done),
+    .quiesce_done(quiesce_complete),
     .equalize_offsets(equalize_offsets),
     .dropped_core_reset(dropped_core_reset),
     .mode(mode),

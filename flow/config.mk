@@ -1,0 +1,47 @@
+# Flow settings for tmr_hub, by stage, in the names of the OpenROAD flow scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+export DESIGN_NAME = tmr_hub
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export MACROS = fakeram7_64x256 fakeram7_128x64 fakeram7_256x32
+
+# Synthesis
+export CORNER = WC
+export SYNTH_THREADS = 8
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICGx1_* ICGx3_* ICGx5* ICGx6* ICGx8* ICGx2p67DC* ICGx4DC*
+
+# Floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 5.4
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAPCELL_DISTANCE = 25
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export MACRO_CHANNEL = 20
+export MACRO_COUNTS = fakeram7_64x256:18 fakeram7_128x64:4 fakeram7_256x32:2
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_SUPPLY_LAYER = M1
+export MAX_SUPPLY_LAYER = M9
+
+# Power grid
+export PDN_TCL = flow/pdn.tcl
+
+# Scan
+export SCAN_CHAINS = 0
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SRAM_CLOCK_LEAD = 25
+export PLACE_THREADS = 8
+export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+export PLACE_REPAIR_TIMING = 1
