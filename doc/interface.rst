@@ -105,8 +105,8 @@ Inbound replay. R, B and AC beats from the interconnect, ``sys_irq``, the
 five readies that the hub grants (``x_awready``, ``x_arready``,
 ``x_wready``, ``x_crready``, ``x_cdready``) and ``x_halt_req`` are written
 once per cycle into each core's delay line. Core *i* sees them at
-its port ``7 + offset(i)`` cycles after they are at the m_ pins (one cycle
-of input register, then six through the line). The offsets are set between
+its port ``8 + offset(i)`` cycles after they are at the m_ pins (the input
+register and the bundle register, then six cycles through the line). The offsets are set between
 0 and 32 in the OFFSET register. The three cores therefore see the same
 sequence, cycle for cycle, shifted by their offsets.
 
@@ -142,6 +142,9 @@ faulty:
 * From reporting halted until ``x_halt_req`` falls, ``x_st_req_ready`` stays
   at 1. Reads are answered in order on ``x_st_rsp_valid``, with no
   backpressure.
+* A core changes a line's tag and state no later than the cycle in which
+  it sends the CR for the snoop to that line, so a state read after the CR
+  sees the new tag.
 * When ``x_halt_req`` falls, every core clears all state that is not
   copied but changes its timing (instruction cache, TLBs, branch
   predictors, prefetchers) before its first instruction, so that the three
@@ -161,6 +164,12 @@ Integration rules for the SoC
   phases of a resynchronization, never on the hub's own reads or writes.
 * ``sys_reset_req`` asks for a reset of the cluster and the hub. The hub
   has finished every transaction on the m_ port when it is asserted.
+  Finishing costs data: W bursts are completed with strobes 0, and a CD
+  burst that a CR promised before the quiesce is completed with zero data,
+  so that line's dirty data is lost. The SoC must treat the cluster's dirty
+  lines as lost after a reset request.
+* The interconnect does not snoop a line between its R beats and the RACK
+  for them, as ACE requires.
 
 Where requests meet
 -------------------
