@@ -214,6 +214,5 @@ package hub_pkg;
   localparam logic [3:0] LOG_KIND_READY = 4'd1;
   localparam logic [3:0] LOG_KIND_TIMEOUT = 4'd2;
   localparam logic [3:0] LOG_KIND_STATE = 4'd3;
-  localparam logic [3:0] LOG_KIND_DUAL = 4'd4;
 
 endpackage

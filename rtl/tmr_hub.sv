@@ -13,7 +13,10 @@ module tmr_hub
   input  logic pclk,
   input  logic presetn,
   input  logic test_mode,
+  // Read only by the scan flops that replace the plain ones after synthesis
+  // verilator lint_off UNUSEDSIGNAL
   input  logic scan_en,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [15:0] scan_in,
   output logic [15:0] scan_out,
 
@@ -754,6 +757,7 @@ module tmr_hub
     .clk(gated_clk[GATE_STATE]),
     .rst_n(hub_rst_n),
     .resync_start(resync_start),
+    .quiesce(quiesce),
     .dropped(dropped),
     .halted(halted),
     .group_empty(group_empty),
