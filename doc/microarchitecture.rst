@@ -71,6 +71,12 @@ Grants do not change while a channel is idle, so idle bundles carry no event.
 In quiesce, R and B beats are accepted and left out of the bundle, and AC
 beats are accepted, given a snoop entry, and left out of the bundle.
 
+``m_acready`` is a register. A snoop accepted at the pins in cycle *c* is an
+``ac_event`` in cycle *c+2* and shows in the tracker's registered flags from
+*c+3*, so up to three accepted snoops are not yet counted when the ingress
+decides. The tracker therefore raises ``snoop_full`` with five of its eight
+entries taken, and the pool can never overflow.
+
 Events to other units, all in the cycle the bundle register holds the beat:
 ``r_last_event`` with ``r_last_id`` for an R beat with ``rlast``, ``b_event``
 with ``b_id``, ``ac_event`` with ``ac_event_addr``. ``rack_owed_inc`` and
@@ -96,7 +102,10 @@ The ingress keeps the grant bits of the last ``LINE_LATENCY`` + ``SLOT_DELAY``
 + ``MAX_OFFSET`` + 1 bundles in a shift register on the free-running clock,
 so empty slots are returned also while the core groups are gated. AR and AW
 are not granted while the tracker reports ``rw_full``. Each grant is returned
-exactly once, and a lead handover changes no counter.
+exactly once, and a lead handover changes no counter. A change of
+``latest_offset`` would move the tap, so the ingress stops granting for 41
+cycles, until every grant of the old alignment has returned, and then moves
+the tap. This happens only while the cores are held in reset.
 
 Core group
 ----------
@@ -125,6 +134,10 @@ Inbound checks. ``ready_fault`` is 1 for one cycle when the group presented
 an R, B or AC beat and the core's matching ready was 0, while the core was
 out of reset.
 
+Readies and valids towards the core, and ``x_st_req_valid``, are 0 while
+``core_reset_n`` is 0. ``x_irq`` and ``x_halt_req`` are not masked, so a core
+leaving reset during a resync already sees its halt request.
+
 ``flush`` empties every FIFO and schedule and drops beats from the port,
 while the delay line runs on. ``empty`` is 1 when every FIFO, schedule and
 the port register's valid bits are empty. ``halted``, ``state_req_ready``,
@@ -146,16 +159,30 @@ majority. In dual mode the beat is issued only when both voting copies agree
 in valid bit and payload; otherwise both voting cores are flagged. A dropped
 core's copy is never looked at. ``disagree_channel`` and ``disagree_id`` give
 the lowest-numbered disagreeing channel and its ID (AW and AR), else 0.
-``credit_return[ch]`` pulses for every voted beat of a granted channel.
-``voted[ch]`` pulses on every m_ handshake.
+``disagree``, ``disagree_channel`` and ``disagree_id`` are registered and
+show in cycle *n+2* for copies released in cycle *n*.
+``credit_return[ch]`` pulses in cycle *n+2* for every voted beat of a
+granted channel, also in quiesce. ``voted[ch]`` pulses in the cycle after
+every m_ handshake.
+
+Order at the m_ port. A W beat enters the m_ W register only after the AW
+of its burst has entered the m_ AW register, and a CD beat only after the
+CR that promised it. A W beat released together with its AW therefore
+reaches the pin five cycles after its latest copy was at its core port, one
+more than other beats and within the five allowed. The counts of open
+bursts then never go negative, which the quiesce needs.
 
 Egress stall. Each of AW, AR, W, CR and CD has a three-entry skid behind the
-vote. ``stall[ch]`` is a register, sent to the three groups on equal wires,
-and is 1 while the skid cannot take the beats that may still arrive. AR and
+vote. ``stall[ch]`` is a register, sent to the three groups on equal wires.
+It is 1 in the cycle after the skid holds a beat, and two more beats can
+still arrive after that, so the skid never holds more than three.
+``stall`` is 0 during reset and in quiesce. AR and
 AW also stall when no tracker entry can be reserved. A voted AR or AW enters
 its m_ output register only with an entry reserved: ``ar_alloc`` (and
-``aw_alloc``) pulses in the cycle the output register is loaded, and the
-voter may load both only when ``rw_free_two`` is 1. ``m_*valid`` never
+``aw_alloc``) pulses in the first cycle the beat is in the output register.
+The tracker's flags count every allocation up to the previous cycle, so the
+voter subtracts the pulses of the current cycle before it loads. With one
+entry left, AR and AW take turns. ``m_*valid`` never
 falls before its ready.
 
 Acknowledgements. The voter counts RACKs and WACKs owed (``rack_owed_inc``,
@@ -185,10 +212,13 @@ engine every open snoop. ``rw_free_one`` and ``rw_free_two`` are registered
 and count allocations up to the previous cycle. ``rw_full`` is 1 when no
 entry is free.
 
-Timeouts. Every entry ages while valid. An entry older than
-``timeout_window`` cycles (1/8 of the window of precision is enough) raises
-``timeout`` for one cycle with its kind (0 read, 1 write, 2 snoop) and ID,
-and is freed. A core that alone misses a beat is caught by the vote first,
+Timeouts. Every entry ages while valid. A shared prescaler ticks every
+ceil(``timeout_window``/8) cycles, and an entry times out after nine ticks,
+so a timeout comes after the window and at most about an eighth of it
+later. It raises ``timeout`` for one cycle with its kind (0 read, 1 write,
+2 snoop) and ID (0 for a snoop), and the entry is freed. The voter may send
+a snoop's last CD beat before its CR, and the tracker keeps such early CD
+beats for the next CR with data. A core that alone misses a beat is caught by the vote first,
 so a timeout means that the majority or the interconnect is missing.
 
 Modes
@@ -210,7 +240,14 @@ triple mode a timeout sets ``sys_error`` (sticky until reset) and the mode
 is kept. ``sys_reset_req`` follows ``quiesce_done`` and stays until reset.
 The lead is the voting core with the smallest configured offset, the lowest
 index first. The dropped core's group is flushed from the drop to
-``resync_done``. Cores stay in reset (``x_core_rst_n`` 0) until the
+``resync_done``, and all three groups are flushed in quiesce. A flag in
+triple mode goes to dual for one cycle and then to resync with
+``resync_start`` when ``resync_enable`` is 1; dual mode also starts a resync
+when ``resync_enable`` is set later. A timeout together with one flag in
+triple mode sets ``sys_error`` and enters dual mode. A flag in the cycle of
+``resync_done`` quiesces. ``sys_reset_req`` waits for ``quiesce_done`` and
+for the read and write table to be empty, so the interconnect's last R and
+B have arrived. Cores stay in reset (``x_core_rst_n`` 0) until the
 ``cores_run`` setting is 1.
 
 Offsets. ``offset[i]`` is the configured offset, except while the state
@@ -223,7 +260,16 @@ Resynchronization
 -----------------
 
 The state engine runs these phases, and any flag from the vote ends the
-resync in quiesce.
+resync in quiesce. In quiesce, or after a state mismatch, the engine stops
+for good: it sends no more requests, keeps the cores halted and clears
+``ac_hold`` so that the voter can answer snoops. The dropped core is chosen
+once, at ``resync_start``, and writes to it also wait for its ``halted``.
+A tag beat counts as read in the cycle its request goes out, and a snoop
+accepted in that cycle marks the set. The two voting cores may answer with
+different latencies; an eight-beat queue lines the answers up. Without
+snoops a resync takes 2,438 cycles from ``resync_start`` to the release at
+a core with offset 32 (offsets 0/16/32, core A dropped), and every marked
+set adds 17.
 
 1. Halt. ``halt`` is set in the bundle. The dropped core is held in reset
    (``dropped_core_reset``) for ``LINE_LATENCY`` + ``MAX_OFFSET`` + 2 cycles,
@@ -242,9 +288,11 @@ resync in quiesce.
    dropped core. A set is marked in the 128-bit re-copy map when a snoop to
    it is accepted after its tag beat was read, or when its tag beat is read
    while a snoop to it is open.
-5. Final pass. The engine waits until no snoop is open and both voting
-   groups are empty, sets ``ac_hold``, and copies every marked set again
-   (its tag beat and 16 data beats).
+5. Final pass. The engine sets ``ac_hold``, waits three cycles for snoops
+   already accepted to show, then waits until no snoop is open and both
+   voting groups are empty, and copies every marked set again (its tag beat
+   and 16 data beats). Setting the hold first avoids a race with a snoop
+   accepted while the engine checks.
 6. Restore and release. ``equalize_offsets`` is cleared, and after
    ``LINE_LATENCY`` + ``MAX_OFFSET`` + 2 cycles ``halt`` is cleared in the
    bundle and ``resync_done`` pulses. The mode control returns to triple
@@ -286,6 +334,24 @@ address     name    access fields
 =========== ======= ====== =========================================================
 
 A write to OFFSET while ``cores_run`` is 1, or with an offset above 32,
-completes with ``apb_pslverr`` and changes nothing. Counters saturate. The log
-takes one ``log_entry_t`` for every flag, timeout and state mismatch; a full
-log drops new entries and counts them.
+completes with ``apb_pslverr`` and changes nothing. Unused bits of CTRL,
+OFFSET and TIMEOUT are ignored on write. Unaligned addresses are unmapped.
+Counters saturate. FLAGS counts every flag, voting core or not.
+
+Log. Each kind of event (vote disagreement, inbound-ready fault of a voting
+core, timeout, state mismatch) has one slot, and one entry a cycle is
+written, oldest first, ties in that order. An event whose slot is still
+full, and any event while the log is full, is dropped and counted in
+LOGSTAT[31:16]. For example, all four kinds in two consecutive cycles give
+five entries and three drops. ``cycle`` is a free-running counter, 0 at
+reset. A timeout is logged on channel 1 (read), 0 (write) or 3 (snoop), and
+a ready fault on channel 7. A log read has priority over writes.
+
+APB timing. A register access takes 5 or 6 ``pclk`` cycles from setup to
+completion, and a refused access (partial strobes, or a ``clk`` reset seen
+by the slave) 2. The ``clk`` side answers in 1 cycle, 3 for LOGLO and LOGHI,
+and needs at most 8 ``clk`` cycles from request to acknowledge and 4 to drop
+the acknowledge, both shorter than one ``pclk`` period at the specified
+clocks. After a ``clk`` reset the ``clk`` side takes a request only once it
+has seen it low, and answers a request still high 128 cycles after the
+reset with an error, so nothing hangs.
