@@ -139,6 +139,9 @@ faulty:
   write and refill of the core complete and its RACKs and WACKs sent. A
   halted core changes no state except through snoops and the state port,
   and it answers snoops.
+* A core that leaves reset while ``x_halt_req`` is 1 stays halted, and
+  starts its program in the cycle after ``x_halt_req`` falls. This is how
+  the hub starts the cores at their offsets.
 * From reporting halted until ``x_halt_req`` falls, ``x_st_req_ready`` stays
   at 1. Reads are answered in order on ``x_st_rsp_valid``, with no
   backpressure.

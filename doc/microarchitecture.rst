@@ -248,7 +248,10 @@ triple mode sets ``sys_error`` and enters dual mode. A flag in the cycle of
 ``resync_done`` quiesces. ``sys_reset_req`` waits for ``quiesce_done`` and
 for the read and write table to be empty, so the interconnect's last R and
 B have arrived. Cores stay in reset (``x_core_rst_n`` 0) until the
-``cores_run`` setting is 1.
+``cores_run`` setting is 1. The bundle's ``halt`` bit is 1 while
+``cores_run`` is 0, so the three cores leave reset together but halted, and
+the fall of ``halt`` reaches each core at its own offset: the cores start
+their program staggered exactly as they will run.
 
 Offsets. ``offset[i]`` is the configured offset, except while the state
 engine sets ``equalize_offsets``: the two voting cores then both take the

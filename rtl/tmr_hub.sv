@@ -517,6 +517,7 @@ module tmr_hub
   logic resync_done;
   logic state_mismatch;
   logic halt_command;
+  logic bundle_halt;
   logic ac_hold;
   logic equalize_offsets;
   logic dropped_core_reset;
@@ -598,6 +599,10 @@ module tmr_hub
     );
   end
 
+  // The cores leave reset together and halted, and the fall of halt reaches each of
+  // them at its own offset, so they start their program staggered
+  assign bundle_halt = halt_command | ~cores_run;
+
   // Interconnect side, inbound
   hub_ingress u_ingress (
     .clk(clk),
@@ -619,7 +624,7 @@ module tmr_hub
     .vote_mask(vote_mask),
     .credit_return(credit_return),
     .latest_offset(latest_offset),
-    .halt(halt_command),
+    .halt(bundle_halt),
     .ac_hold(ac_hold),
     .quiesce(quiesce),
     .snoop_full(snoop_full),
