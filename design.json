@@ -52,14 +52,31 @@
   "bench": {
     "top": "tmr_hub_tb",
     "files": [
-      "tb/scratch_tb.sv"
+      "tb/hub_tb_pkg.sv",
+      "model/hub_ref_model.sv",
+      "tb/hub_core_model.sv",
+      "tb/hub_fault_injector.sv",
+      "tb/hub_fabric_model.sv",
+      "tb/hub_apb_master.sv",
+      "tb/tmr_hub_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=small_offsets",
+      "+test=faults",
+      "+test=second_fault",
+      "+test=resync",
+      "+test=resync_snoops",
+      "+test=resets",
+      "+test=idle",
+      "+test=wake",
+      "+test=table_full",
+      "+test=handover",
+      "+test=resync_refill"
     ]
   },
   "spec": "doc/specification.rst",
