@@ -133,6 +133,9 @@ faulty:
 * ``x_rready``, ``x_bready`` and ``x_acready`` are 1 whenever the core is
   out of reset, halted or not. A core that holds one of them at 0 while
   the hub presents a beat has disagreed.
+* A core ignores R and B beats whose IDs it has no outstanding request
+  for. A core that is reset during a resynchronization still sees, during
+  the drain, the responses to requests it made before its reset.
 * ``x_rack`` follows each R burst's last beat and ``x_wack`` each B beat,
   as ACE requires.
 * ``x_halted`` is reported only at an instruction boundary with every read,
@@ -173,6 +176,9 @@ Integration rules for the SoC
   lines as lost after a reset request.
 * The interconnect does not snoop a line between its R beats and the RACK
   for them, as ACE requires.
+* The cluster joins the snoop domain only once the cores run (CTRL
+  ``cores_run`` set). A snoop sent while the cores are held in reset is not
+  answered and times out, which sets ``sys_error``.
 
 Where requests meet
 -------------------
@@ -196,6 +202,9 @@ Two cores disagree in one cycle                 The hub cannot tell which copy i
 A core disagrees in dual mode                   Quiesce, then ``sys_reset_req``.
 Log full                                        New entries are dropped and counted in LOGSTAT; the counters still
                                                 count.
+Two events of one kind a cycle apart            The log holds one waiting event of each kind, so the second is
+                                                dropped and counted in LOGSTAT. Events of different kinds in one
+                                                cycle are all logged, one a cycle.
 APB access during a ``clk`` reset               Completes with ``apb_pslverr`` and read data 0, and changes nothing.
 ``rst_n`` alone                                 The ``clk`` domain returns to its reset state two or three cycles after
                                                 ``rst_n`` falls (synchronizer). From then every ready and valid at the
@@ -203,7 +212,10 @@ APB access during a ``clk`` reset               Completes with ``apb_pslverr`` a
                                                 to their reset values.
 ``presetn`` alone                               The APB slave returns to idle. An access in flight completes in the
                                                 ``clk`` domain and its response is dropped. Voting goes on.
-First access after a reset ends                 Accepted. The first cycle with readies at 1 is the third ``clk`` edge
+First access after a reset ends                 Accepted, except that an APB access starting within two ``pclk``
+                                                cycles after the ``clk`` domain leaves reset can still complete with
+                                                ``apb_pslverr``, because the slave sees the reset through a
+                                                synchronizer. The first cycle with readies at 1 is the third ``clk`` edge
                                                 after ``rst_n`` rises; the first APB access may start in the first
                                                 ``pclk`` cycle after ``presetn`` rises and waits for the synchronizer.
 OFFSET written while ``cores_run`` is 1          ``apb_pslverr``; the offsets do not change.
