@@ -157,7 +157,9 @@ Vote. In triple mode the beat is the bitwise majority, and a core is
 flagged in ``disagree`` when its valid bit or payload differs from the
 majority. In dual mode the beat is issued only when both voting copies agree
 in valid bit and payload; otherwise both voting cores are flagged. A dropped
-core's copy is never looked at. ``disagree_channel`` and ``disagree_id`` give
+core's copy is never looked at. A core flagged in triple mode leaves the
+vote in the next cycle, before the mode control has dropped it, so a core
+whose stream has slipped is flagged once and not again on its next beat. ``disagree_channel`` and ``disagree_id`` give
 the lowest-numbered disagreeing channel and its ID (AW and AR), else 0.
 ``disagree``, ``disagree_channel`` and ``disagree_id`` are registered and
 show in cycle *n+2* for copies released in cycle *n*.

@@ -12,6 +12,13 @@ reads and writes the registers. A fault injector can flip a bit in, drop or
 add a beat on any channel of any core, hold a core's inbound ready low, or
 corrupt a state-port read.
 
+Two checks watch every resync from the ports. The dropped core alone must
+see ``x_core_rst_n`` low, for exactly ``LINE_LATENCY`` + ``MAX_OFFSET`` + 2
+(40) cycles, and the other two cores must stay out of reset. ``m_acready``
+may be 0 during a resync while the hub still owes a RACK or WACK only when
+the interconnect has four or more snoops open, because the drain holds
+snoops off only after every acknowledgement has been sent.
+
 The reference model (``model/hub_ref_model.sv``) takes the three cores'
 outbound streams, the offsets and the injected faults, and predicts every
 voted beat at the m_ port, the flags, the mode sequence, the counters and
@@ -28,35 +35,48 @@ wall time on the development machine, after the build.
 =================== ======= ===================================================================
 run                 seconds what it does and checks
 =================== ======= ===================================================================
-``workload``        0.24    Offsets 0/16/32, one write and one read beat a cycle, the
+``workload``        0.21    Offsets 0/16/32, one write and one read beat a cycle, the
                             interconnect at full rate. Prints ``write_beats_per_kcycle``,
                             ``read_beats_per_kcycle`` and ``vote_latency_cycles`` over a
                             4,000-cycle window, then checks STATUS, VOTES and every counter.
-``small_offsets``   0.34    Offsets 0/1/2, 0/2/4 and 0/0/0, reconfigured with the cores held in
-                            reset, with one- to ten-cycle stalls on every m_ channel. No flag
-                            may be raised. Also the APB error cases.
-``faults``          1.51    24 cases, each after a fresh reset with resync off: every core and
+``small_offsets``   0.47    Offsets 0/1/2, 0/2/4 and 0/0/0, then 32/16/0 and 16/0/31 so that C
+                            and then B lead, reconfigured with the cores held in reset, with
+                            one- to ten-cycle stalls on every m_ channel. In the last two, dirty
+                            lines and more snoops send CD bursts through the leading core's
+                            SRAMs. No flag may be raised. Also the APB error cases.
+``faults``          1.50    26 cases, each after a fresh reset with resync off: every core and
                             channel (AW, AR, W, CR, CD, RACK, WACK, an inbound ready), the lead
-                            included, by flip, drop or add. Dual mode must carry on correctly
-                            and the lead must move. Also two cores corrupting one beat.
-``second_fault``    0.14    A second disagreement at beat 1 of a write burst with snoops open.
+                            included, by flip, drop or add, and a dropped WACK of core B. Dual
+                            mode must carry on correctly and the lead must move. Also two
+                            cores corrupting one beat.
+``second_fault``    0.21    A second disagreement at beat 1 of a write burst with snoops open.
                             Checks the quiesce at m_ and ``sys_reset_req``, then a cluster reset.
-``resync``          0.20    A resync without snoop traffic, printing ``resync_cycles``. All
+                            Then, after a fresh reset, a second disagreement at beat 1 of a CD
+                            burst whose CR with data has been voted, with reads and writes
+                            open: the cut burst must end in zeros, every snoop gets exactly
+                            one CR, and R and B arriving in the quiesce are acknowledged.
+``resync``          0.18    A resync without snoop traffic, printing ``resync_cycles``. All
                             2,240 state beats are compared at release and the restored core
                             must vote again. A second resync with a corrupted state read ends
                             in a state mismatch and a quiesce.
 ``resync_snoops``   0.14    Snoops during the copy to the set being read, the next set, a set
-                            copied 20 sets earlier and one 25 sets ahead.
-``resets``          0.20    Timeouts in triple mode, ``rst_n`` with the interconnect in
-                            mid-traffic and an APB access in flight, ``presetn`` alone with a
-                            write in flight, and an access in the first cycle after each reset.
+                            copied 20 sets earlier and one 25 sets ahead. Then 48 snoops in
+                            the data beats mark the even sets below 64 and every fourth set
+                            above, for the final pass.
+``resets``          0.17    Timeouts in triple mode: the 17th read of an empty table, with no
+                            writes, is lost in entry 16, then a write is lost. Then ``rst_n``
+                            with the interconnect in mid-traffic and an APB access in flight,
+                            ``presetn`` alone with a write in flight, and an access in the
+                            first cycle after each reset.
 ``idle``            0.23    8,000 cycles with the cores locked and idle, for idle power.
-``wake``            0.15    A read held through 3,000 idle cycles, then a snoop, the read data
+``wake``            0.14    A read held through 3,000 idle cycles, then a snoop, the read data
                             and an irq edge: each core sees each once, at 8 + its offset.
-``table_full``      0.18    The table fills while read data wait for snoops of this cluster.
-``handover``        0.11    The lead dropped with W idle and ready high, then 500 cycles of W
+``table_full``      0.17    The table fills while read data wait for snoops of this cluster.
+``handover``        0.14    The lead dropped with W idle and ready high, then 500 cycles of W
                             beats with ``m_wready`` low.
-``resync_refill``   0.16    A resync with 16 reads outstanding at the halt request.
+``resync_refill``   0.18    A resync with 16 reads outstanding at the halt request. The newest
+                            read's data, and with it all read data, waits for a snoop sent 60
+                            cycles after the halt, which the hub must take while it drains.
 =================== ======= ===================================================================
 
 Protocol models
@@ -82,4 +102,17 @@ Known weaknesses
   exceed 52 (48 grants, three skid entries and the output register).
 * After a quiescing flag the model accepts agreed beats of up to 64 later
   slots as optional; only the absence of AR and AW after the reset request
-  is checked strictly.
+  is checked strictly. A CD burst cut by a quiesce may carry a beat voted
+  in the cycle after the disagreement before its zeros, so the bench checks
+  that the cut burst ends in zeros, not which beat is first zero.
+* The mutant draw with ``--seed 2`` leaves 11 survivors of 30 in the
+  whole design (the bar is 26 caught) and 5 of 20 in the control logic.
+  Several need traffic that the interconnect model never makes, such as
+  responses out of order across IDs. The default draw passes both bars.
+* The log's arbitration between a waiting state mismatch and a younger
+  event of another kind is not reached by any run. It needs three events
+  within two cycles in a resync.
+* The AR skew FIFO's prefetch plan of a leading core is not checked by a run
+  that fails without it (two mutants of the sign-off draw survive there).
+* The flag and cycle counters are not run long enough to reach their high
+  bits.

@@ -122,18 +122,35 @@ module hub_voter
   logic [CR_WIDTH-1:0] cr_beat;
   logic [CD_WIDTH-1:0] cd_beat;
 
-  assign triple = &vote_mask;
+  // A core flagged in triple mode leaves the vote at once. The mode control drops it a cycle
+  // later, and without this the next beat of a core that has slipped would flag it again.
+  logic [CORES-1:0] just_dropped;
+  logic [CORES-1:0] voting;
+  logic single_flag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      just_dropped <= '0;
+    end else if (!(&vote_mask)) begin
+      just_dropped <= '0;
+    end else if (triple && single_flag && !quiesce) begin
+      just_dropped <= any_flag;
+    end
+  end
+
+  assign voting = vote_mask & ~just_dropped;
+  assign triple = &voting;
 
   for (genvar c = 0; c < OUT_CHANNELS; c++) begin : g_channel
     for (genvar i = 0; i < CORES; i++) begin : g_core
       assign channel_valid[c][i] = copy_valid[i][c];
     end
-    assign beat_maybe[c] = |(channel_valid[c] & vote_mask);
+    assign beat_maybe[c] = |(channel_valid[c] & voting);
   end
 
   hub_vote_lane #(.WIDTH(AW_WIDTH)) u_aw_lane (
     .triple(triple),
-    .vote_mask(vote_mask),
+    .vote_mask(voting),
     .copy_valid(channel_valid[CH_AW]),
     .copy_data(copy_aw),
     .beat_valid(issue[CH_AW]),
@@ -143,7 +160,7 @@ module hub_voter
 
   hub_vote_lane #(.WIDTH(AR_WIDTH)) u_ar_lane (
     .triple(triple),
-    .vote_mask(vote_mask),
+    .vote_mask(voting),
     .copy_valid(channel_valid[CH_AR]),
     .copy_data(copy_ar),
     .beat_valid(issue[CH_AR]),
@@ -153,7 +170,7 @@ module hub_voter
 
   hub_vote_lane #(.WIDTH(W_WIDTH)) u_w_lane (
     .triple(triple),
-    .vote_mask(vote_mask),
+    .vote_mask(voting),
     .copy_valid(channel_valid[CH_W]),
     .copy_data(copy_w),
     .beat_valid(issue[CH_W]),
@@ -163,7 +180,7 @@ module hub_voter
 
   hub_vote_lane #(.WIDTH(CR_WIDTH)) u_cr_lane (
     .triple(triple),
-    .vote_mask(vote_mask),
+    .vote_mask(voting),
     .copy_valid(channel_valid[CH_CR]),
     .copy_data(copy_cr),
     .beat_valid(issue[CH_CR]),
@@ -173,7 +190,7 @@ module hub_voter
 
   hub_vote_lane #(.WIDTH(CD_WIDTH)) u_cd_lane (
     .triple(triple),
-    .vote_mask(vote_mask),
+    .vote_mask(voting),
     .copy_valid(channel_valid[CH_CD]),
     .copy_data(copy_cd),
     .beat_valid(issue[CH_CD]),
@@ -188,10 +205,10 @@ module hub_voter
     logic pair_both;
 
     assign majority = (channel_valid[c][0] & channel_valid[c][1]) | (channel_valid[c][0] & channel_valid[c][2]) | (channel_valid[c][1] & channel_valid[c][2]);
-    assign pair_any = |(channel_valid[c] & vote_mask);
-    assign pair_both = &(channel_valid[c] | ~vote_mask);
+    assign pair_any = |(channel_valid[c] & voting);
+    assign pair_both = &(channel_valid[c] | ~voting);
     assign issue[c] = triple ? majority : pair_both;
-    assign flag[c] = triple ? channel_valid[c] ^ {CORES{majority}} : vote_mask & {CORES{pair_any & ~pair_both}};
+    assign flag[c] = triple ? channel_valid[c] ^ {CORES{majority}} : voting & {CORES{pair_any & ~pair_both}};
   end
 
   // Disagreement report
@@ -207,6 +224,8 @@ module hub_voter
   logic [ID_WIDTH-1:0] aw_second_id;
   logic [ID_WIDTH-1:0] ar_first_id;
   logic [ID_WIDTH-1:0] ar_second_id;
+
+  assign single_flag = any_flag == 3'b001 || any_flag == 3'b010 || any_flag == 3'b100;
 
   always_comb begin
     any_flag = '0;
@@ -225,8 +244,8 @@ module hub_voter
   end
 
   // In dual mode the ID comes from a voting copy that holds a beat, the lower core first.
-  assign first_voter = vote_mask[0] ? 2'd0 : 2'd1;
-  assign second_voter = vote_mask[2] ? 2'd2 : 2'd1;
+  assign first_voter = voting[0] ? 2'd0 : 2'd1;
+  assign second_voter = voting[2] ? 2'd2 : 2'd1;
   // The ID is the top field of AW and AR.
   assign aw_first_id = copy_aw[first_voter][AW_WIDTH-1 -: ID_WIDTH];
   assign aw_second_id = copy_aw[second_voter][AW_WIDTH-1 -: ID_WIDTH];
