@@ -93,3 +93,17 @@ picture: $(PLACED_DEF)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Sign-off's function checks: the lock, design.json, every bench run and the mutants
+SIGNOFF_CI_OUT = build/signoff_ci
+signoff-function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_OUT)
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# What CI runs on every landing
+ci: signoff-function ci-flow
+
+.PHONY: signoff-function model ci
