@@ -21,11 +21,65 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 if {[info exists ::env(PRE_GLOBAL_PLACE_TCL)] && [file exists $::env(PRE_GLOBAL_PLACE_TCL)]} {
     source $::env(PRE_GLOBAL_PLACE_TCL)
 }
+# Root clock gates
+# The five gates of the RTL form the top of the tree, so they sit in one row just north of the clk pin and
+# stay there. Their enables then travel to the root, which costs far less than a branch of the tree would.
+set block [ord::get_db_block]
+set root_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_gate* [$inst getName]]} {
+        lappend root_gates $inst
+    }
+}
+if {![llength $root_gates]} { fail "no root clock gate (u_gate) found" }
+set clock_pin [[$block findBTerm clk] getBBox]
+set target_y [expr {[$clock_pin yMax] + int($::env(ROOT_GATE_RISE) * [$block getDbUnitsPerMicron])}]
+set gate_center [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set clearance [expr {20 * [$block getDbUnitsPerMicron]}]
+set gate_row ""
+foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    set row_box [$row getBBox]
+    if {[$row_box xMin] > $gate_center - $clearance || [$row_box xMax] < $gate_center + $clearance} continue
+    if {$gate_row eq "" || abs($y - $target_y) < abs([lindex [$gate_row getOrigin] 1] - $target_y)} { set gate_row $row }
+}
+lassign [$gate_row getOrigin] row_x row_y
+set site_width [[$gate_row getSite] getWidth]
+set gate_pitch [expr {int($::env(ROOT_GATE_PITCH) * [$block getDbUnitsPerMicron])}]
+set x [expr {$gate_center - [llength $root_gates] * $gate_pitch / 2}]
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMin] == $row_y} { lappend taken [list [$box xMin] [$box xMax]] }
+    }
+}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
+    set width [[$inst getMaster] getWidth]
+    set site_x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+    # Step past the taps of the row
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span low high
+        if {$site_x < $high && $low < $site_x + $width} {
+            set site_x [expr {$row_x + (($high - $row_x + $site_width - 1) / $site_width) * $site_width}]
+        }
+    }
+    $inst setOrient [$gate_row getOrient]
+    $inst setLocation $site_x $row_y
+    $inst setPlacementStatus FIRM
+    lappend taken [list $site_x [expr {$site_x + $width}]]
+    set x [expr {$site_x + $gate_pitch}]
+}
+puts "Root clock gates placed: [llength $root_gates]"
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set placement_options [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} { lappend placement_options -timing_driven }
 if {$::env(GPL_ROUTABILITY_DRIVEN)} { lappend placement_options -routability_driven }
 global_placement {*}$placement_options
+
+# Scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

@@ -303,9 +303,26 @@ def main():
         loose = [name for name in scan if si_net.get(name) is None or si_net[name] in port_nets]
         report.check("scan_chains", not loose, f"chains not stitched yet: every SI tied inside the block ({len(loose)} open or on a port)")
     else:
+        # A chain starts at its scan_in port, through the port's input buffer if it has one
+        output_net = {}
+        for net, connections in design["nets"].items():
+            for instance, pin in connections:
+                if pin == "Y":
+                    output_net[instance] = net
+
+        def reaches_scan_input(net, depth=0):
+            for instance, pin in design["nets"].get(net, []):
+                if pin == "SI" and instance in scan:
+                    return True
+                master = design["components"].get(instance, ("",))[0]
+                if pin == "A" and depth < 16 and re.match(r"BUF", master) and instance in output_net:
+                    if reaches_scan_input(output_net[instance], depth + 1):
+                        return True
+            return False
+
         heads = sum(1 for net, connections in design["nets"].items()
                     if any(instance == "PIN" and pin.startswith("scan_in") for instance, pin in connections)
-                    and any(pin == "SI" for _, pin in connections))
+                    and reaches_scan_input(net))
         report.check("scan_chains", heads == chains, f"{heads} chains start at scan_in (expected {chains})")
 
     # Layers: signals on M1 to M7, supply up to M9
