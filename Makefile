@@ -1,4 +1,5 @@
-# Build of tmr_hub: synthesis, floorplan and placement, and the checks that CI runs on them
+# Build of tmr_hub: synthesis, floorplan, placement, clock tree, routing, ECO and GDS, the checks that CI runs,
+# and the whole sign-off run
 
 include flow/config.mk
 
@@ -8,6 +9,13 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).synth.v
 FLOORPLAN_DEF = $(BUILD_DIR)/floorplan/$(DESIGN_NAME).def
 PLACED_DEF = $(BUILD_DIR)/place/$(DESIGN_NAME).def
 PLACED_NETLIST = $(BUILD_DIR)/place/$(DESIGN_NAME).v
+CTS_DB = $(BUILD_DIR)/cts/$(DESIGN_NAME).odb
+ROUTED_DB = $(BUILD_DIR)/route/$(DESIGN_NAME).odb
+FINAL_DIR = $(BUILD_DIR)/final
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 COMMON_SDC = constraints/$(DESIGN_NAME).common.sdc
@@ -18,9 +26,10 @@ export SDC_FUNC = $(CURDIR)/constraints/$(DESIGN_NAME).func.sdc
 export RESULTS_DIR = $(CURDIR)/$(BUILD_DIR)
 export SYNTH_NETLIST_FILE = $(CURDIR)/$(SYNTH_NETLIST)
 
-.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-fails ci-flow picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds equivalence early check-floorplan check-floorplan-fails ci-flow \
+  picture layout-picture clean-flow FORCE
 
-all: place
+all: gds
 
 # A stage is redone when the content of its inputs changes, not their dates: each stage depends on a
 # list of its inputs' checksums, which is rewritten only when a checksum differs.
@@ -41,7 +50,20 @@ $(FLOORPLAN_INPUTS): $(SYNTH_NETLIST) FORCE
 	$(call inputs_of,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl flow/common.tcl $(FUNC_SDC) flow/config.mk)
 
 $(PLACE_INPUTS): $(FLOORPLAN_DEF) FORCE
-	$(call inputs_of,$(FLOORPLAN_DEF) flow/place.tcl flow/common.tcl $(FUNC_SDC) flow/config.mk)
+	$(call inputs_of,$(FLOORPLAN_DEF) flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(FUNC_SDC) flow/config.mk)
+
+CTS_INPUTS = $(BUILD_DIR)/cts.inputs
+ROUTE_INPUTS = $(BUILD_DIR)/route.inputs
+FINAL_INPUTS = $(BUILD_DIR)/final.inputs
+
+$(CTS_INPUTS): $(PLACED_DEF) FORCE
+	$(call inputs_of,$(PLACED_DEF) flow/cts.tcl flow/sram_clocks.tcl flow/common.tcl $(FUNC_SDC) flow/config.mk)
+
+$(ROUTE_INPUTS): $(CTS_DB) FORCE
+	$(call inputs_of,$(CTS_DB) flow/route.tcl flow/common.tcl $(FUNC_SDC) flow/config.mk)
+
+$(FINAL_INPUTS): $(ROUTED_DB) FORCE
+	$(call inputs_of,$(ROUTED_DB) flow/eco.tcl flow/common.tcl $(FUNC_SDC) flow/config.mk)
 
 include tools/tools.mk
 
@@ -65,6 +87,85 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(PLACE_INPUTS)
 	$(call check_layout_log,$(BUILD_DIR)/place/place.log)
 	python3 flow/path_summary.py $(BUILD_DIR)/place/setup.rpt --count 40 > $(BUILD_DIR)/place/worst_paths.rpt
 	grep -E '^(worst slack|tns)' $(BUILD_DIR)/place/place.log
+
+cts: $(CTS_DB)
+
+route: $(ROUTED_DB)
+
+final: $(FINAL_DEF)
+
+gds: $(FINAL_GDS)
+
+# Clock tree, SRAM clock taps and repair on the propagated clocks
+$(CTS_DB): $(CTS_INPUTS)
+	mkdir -p $(BUILD_DIR)/cts
+	$(RUN_LAYOUT) -log $(BUILD_DIR)/cts/cts.log flow/cts.tcl > /dev/null || (tail -30 $(BUILD_DIR)/cts/cts.log; exit 1)
+	$(call check_layout_log,$(BUILD_DIR)/cts/cts.log)
+	grep -E '^(SRAM clock taps|worst slack|tns)' $(BUILD_DIR)/cts/cts.log
+
+# Global route, repair, fillers and detailed route; global routing must end without overflow
+$(ROUTED_DB): $(ROUTE_INPUTS)
+	mkdir -p $(BUILD_DIR)/route
+	$(RUN_LAYOUT) -log $(BUILD_DIR)/route/route.log flow/route.tcl > /dev/null || (tail -30 $(BUILD_DIR)/route/route.log; exit 1)
+	$(call check_layout_log,$(BUILD_DIR)/route/route.log)
+	grep -E '^(worst slack|tns)' $(BUILD_DIR)/route/route.log
+
+# ECO on the routed database, then the final views and the timing on extracted parasitics
+$(FINAL_DEF) $(FINAL_DB) $(FINAL_NETLIST) &: $(FINAL_INPUTS)
+	mkdir -p $(FINAL_DIR)
+	$(RUN_LAYOUT) -log $(FINAL_DIR)/eco.log flow/eco.tcl > /dev/null || (tail -30 $(FINAL_DIR)/eco.log; exit 1)
+	$(call check_layout_log,$(FINAL_DIR)/eco.log)
+	python3 flow/path_summary.py $(FINAL_DIR)/setup.rpt --count 40 > $(FINAL_DIR)/worst_paths.rpt
+	grep -E '^(worst slack|tns)' $(FINAL_DIR)/eco.log
+
+# GDS: the final DEF with the cells' layouts. The SRAMs have no layout in the platform and stay black boxes.
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS = $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	python3 flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
+	  --gds $(CELL_GDS) --allow-empty 'fakeram7_.*' --out $@
+
+# Own checks on the final layout: clock latency per branch and SRAM, scan flush, cell mix
+ARRIVALS = $(FINAL_DIR)/clock_arrivals.tsv
+clock-latency: $(FINAL_DB)
+	LAYOUT=$(FINAL_DB) SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef ARRIVALS=$(ARRIVALS) \
+	  $(RUN_LAYOUT) -log $(FINAL_DIR)/clock_arrivals.log scripts/clock_arrivals.tcl > /dev/null
+	python3 scripts/clock_latency.py $(ARRIVALS) | tee $(FINAL_DIR)/clock_latency.rpt
+
+SCAN_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(wildcard tb/macros/*.v)
+scan-flush: $(FINAL_NETLIST)
+	python3 scripts/scan_flush.py --netlist $(FINAL_NETLIST) --models $(SCAN_MODELS) --chains $(SCAN_CHAINS) \
+	  --work $(BUILD_DIR)/scan_flush | tee $(FINAL_DIR)/scan_flush.rpt
+
+CELL_MIX_LEF = $(LEF_FILES) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+cell-mix: $(FINAL_DEF)
+	python3 scripts/check_cell_mix.py --def $(FINAL_DEF) --lef $(CELL_MIX_LEF) | tee $(FINAL_DIR)/cell_mix.rpt
+
+own-checks: clock-latency scan-flush cell-mix
+
+# Each own check must refuse a bad input, each for its own reason
+own-checks-fail: $(FINAL_NETLIST)
+	mkdir -p $(BUILD_DIR)/bad
+	for case in hold_share slvt_share utilization; do \
+	  if python3 scripts/check_cell_mix.py --def tests/cases/bad_$$case.def --lef $(CELL_MIX_LEF) > $(BUILD_DIR)/bad/$$case.log; \
+	  then echo "the cell mix check passed bad_$$case"; exit 1; fi; \
+	  grep -q "^FAIL $$case" $(BUILD_DIR)/bad/$$case.log || { echo "the cell mix check missed $$case"; exit 1; }; done
+	if python3 scripts/clock_latency.py tests/cases/bad_clock_arrivals.tsv > $(BUILD_DIR)/bad/clock.log; \
+	  then echo "the latency check passed a bad tree"; exit 1; fi
+	grep -q "lead 5.0 ps" $(BUILD_DIR)/bad/clock.log
+	if python3 scripts/scan_flush.py --netlist $(FINAL_NETLIST) --models $(SCAN_MODELS) --chains $(SCAN_CHAINS) \
+	  --expect tests/cases/bad_scan_chains.txt --work $(BUILD_DIR)/scan_flush_bad > $(BUILD_DIR)/bad/scan.log; \
+	  then echo "the scan flush passed a wrong chain"; exit 1; fi
+	grep -q "MISMATCH chain 3" $(BUILD_DIR)/bad/scan.log
+	echo "every own check refused its bad input"
+
+# The whole sign-off run on the routed hub, then the own checks. One run at a time: it takes about 36 GB.
+SIGNOFF_OUT = build/signoff_full
+signoff: $(FINAL_GDS) $(FINAL_DB)
+	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1; \
+	  status=$$?; tail -40 $(BUILD_DIR)/signoff.log; echo "signoff exit $$status"
+	$(MAKE) own-checks own-checks-fail
 
 # Sign-off's constraint and tap checks on the placed layout
 early: $(PLACED_DEF)
@@ -91,6 +192,9 @@ ci-flow: synth place equivalence check-floorplan check-floorplan-fails early
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/doc/placement.png openroad -exit -no_splash flow/picture.tcl
 
+layout-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/doc/layout.png STAGE=final openroad -exit -no_splash flow/picture.tcl
+
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
@@ -106,4 +210,4 @@ model:
 # What CI runs on every landing
 ci: signoff-function ci-flow
 
-.PHONY: signoff-function model ci
+.PHONY: signoff-function model ci signoff own-checks own-checks-fail clock-latency scan-flush cell-mix

@@ -158,13 +158,15 @@ if {[llength $log]} {
     set log_top [expr {$core_bottom + $height}]
 }
 
-# Cores A and C in two columns against the west and east edges, halfway between the log SRAMs and core B
+# Cores A and C in two columns against the west and east edges, halfway between the log SRAMs and core B.
+# Stacked SRAMs keep a gap between them: abutted, the pins at their corners could not be reached cleanly.
 proc column {names side low high} {
     global channel core_left core_right
     if {![llength $names]} { return {} }
     lassign [macro_size [lindex $names 0]] width height
     set count [expr {([llength $names] + 1) / 2}]
-    set y [expr {($low + $high - $count * $height) / 2}]
+    set gap $::env(MACRO_STACK_GAP)
+    set y [expr {($low + $high - $count * $height - ($count - 1) * $gap) / 2}]
     set bottom $y
     if {$side eq "west"} {
         set outer_x $core_left
@@ -180,9 +182,9 @@ proc column {names side low high} {
     foreach {outer inner} $names {
         put $outer $outer_x $y $outer_orientation
         if {$inner ne ""} { put $inner $inner_x $y $inner_orientation }
-        set y [expr {$y + $height}]
+        set y [expr {$y + $height + $gap}]
     }
-    return [list $bottom $y]
+    return [list $bottom [expr {$y - $gap}]]
 }
 set low [expr {$log_top + $channel}]
 set high [expr {$b_bottom - $channel}]
@@ -194,11 +196,11 @@ set state [dict get $members state]
 if {[llength $state]} {
     lassign [macro_size [lindex $state 0]] width height
     set x0 [expr {($core_left + $core_right) / 2 - $width - $channel / 2}]
-    set y [expr {($core_bottom + $core_top) / 2 - $height}]
+    set y [expr {($core_bottom + $core_top - $::env(MACRO_STACK_GAP)) / 2 - $height}]
     foreach {first second} $state {
         put $first $x0 $y MY
         if {$second ne ""} { put $second [expr {$x0 + $width + $channel}] $y R0 }
-        set y [expr {$y + $height}]
+        set y [expr {$y + $height + $::env(MACRO_STACK_GAP)}]
     }
 }
 

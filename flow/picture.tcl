@@ -1,4 +1,4 @@
-# Picture of the placed layout for the documents
+# Picture of the placed or final layout for the documents
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,7 +8,8 @@ foreach vt {R L} {
 foreach macro $::env(MACROS) {
     read_lef $platform/lef/$macro.lef
 }
-read_def $::env(RESULTS_DIR)/place/$::env(DESIGN_NAME).def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_def $::env(RESULTS_DIR)/$stage/$::env(DESIGN_NAME).def
 
 # Cells, SRAMs and pins; the grid and the layers above M4 would hide them
 set options {}

@@ -1,0 +1,39 @@
+# ECO on the routed database: setup and hold left after routing, on extracted parasitics, then the final views
+
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] common.tcl]
+read_db [stage_file route odb]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_dont_use $::env(PLACE_DONT_USE)
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_extraction_rules_file $rules
+
+# The fillers leave no room for repair cells, so they come out for the repair and go back after it.
+remove_fillers
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
+    -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+set report_dir [file dirname [stage_file final def]]
+detailed_route -check_only -output_drc $report_dir/drc.rpt
+check_antennas -report_file $report_dir/antenna.rpt
+
+# Views, the database and DEF before extraction
+write_db [stage_file final odb]
+write_def [stage_file final def]
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME) {*}$::env(FILL_CELLS)] [stage_file final v]
+write_sdc [stage_file final sdc]
+
+# Timing on extracted parasitics
+extract_parasitics -ext_model_file $rules
+write_spef [stage_file final spef]
+report_corner_slacks
+report_checks -scene slow -path_delay max -group_path_count 30 -fields {fanout cap slew input_pins} -digits 1 > $report_dir/setup.rpt
+report_checks -scene fast -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold.rpt
+report_clock_latency -scene slow -clock clk -digits 1
+report_design_area
