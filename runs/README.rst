@@ -1,18 +1,25 @@
 Runs
 ====
 
-Each row is one run of the flow through placement, timed at the slow corner in functional mode with ideal
-clocks, 5% derates, 27 ps and 8 ps of uncertainty, and the SRAM clock pins 25 ps early. Routing is not
-reached yet, so overflow and DRC counts are empty. Area is the placed area of cells and SRAMs in a core of
-282 x 283 um. A record is named where the run decided something.
+Each row is one run of the flow, timed in functional mode with 5% derates, 27 ps and 8 ps of uncertainty.
+Up to placement the clocks are ideal, with the SRAM clock pins 25 ps early; from the clock tree on they are
+propagated, at the slow corner for setup and at the fast one for hold. Placement and clock tree rows are
+on placement estimates, final rows on extracted parasitics. Area is the design area of cells and SRAMs in a
+core of about 283 x 283 um. A record is named where the run decided something.
 
-=======  ======  ===========  =========  ========  ========  ==========  ========  ===  ==========  ==========================
-run      cells   RTL          stage      WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  record
-=======  ======  ===========  =========  ========  ========  ==========  ========  ===  ==========  ==========================
-place-1  71,618  first full   placement  -34.3     -149.5    12.5        --        --   45,390      clock_gate_test_enable
-place-2  71,642  first full   placement  -8.6      -40.9     12.7        --        --   45,311      clock_gate_test_enable
-place-3  72,311  later        placement  -48.5     -174.7    12.7        --        --   45,429      placement_repair
-place-4  72,311  later        placement  29.1      0.0       20.7        --        --   45,385      placement_repair
-=======  ======  ===========  =========  ========  ========  ==========  ========  ===  ==========  ==========================
+========  ======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
+run       cells   RTL          stage       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  record
+========  ======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
+place-1   71,618  first full   placement   -34.3     -149.5    12.5        --        --   45,390      clock_gate_test_enable
+place-2   71,642  first full   placement   -8.6      -40.9     12.7        --        --   45,311      clock_gate_test_enable
+place-3   72,311  later        placement   -48.5     -174.7    12.7        --        --   45,429      placement_repair
+place-4   72,311  later        placement   29.1      0.0       20.7        --        --   45,385      placement_repair
+cts-1     91,807  later        clock tree  --        0.0       --          --        --   46,274      scan_chains_by_branch
+route-1   --      later        detailed    --        --        --          0         18   47,103      scan_chains_by_branch, sram_stack_gap
+final-1   96,448  latest       ECO, GDS    23.0      0.0       6.1 (FF)    0         0    46,641      sram_stack_gap, signoff_full
+========  ======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
 
-The equivalence runs are described in ``equivalence_two_steps.rst``.
+Cells from cts-1 on count every instance but taps and fillers, hold and clock buffers included, so they are
+not comparable with the synthesized counts above them. The slacks that cts-1 and route-1 printed are left
+out because the flow's summary then read only the first path group (see ``scan_chains_by_branch``). final-1
+has its setup WNS at the slow corner and its hold WNS at the fast one, both from the final reports. The equivalence runs are described in ``equivalence_two_steps.rst``.

@@ -1,10 +1,29 @@
 include = "signoff/tmr_hub.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/flow/synth/tmr_hub.synth.v"
 def = "build/flow/final/tmr_hub.def"
 gds = "build/flow/final/tmr_hub.gds"
+
+# Feed points at the SoC's bumps, one for each rail every 50 um, on the M9 straps of that rail
+[power]
+sources.VDD = [
+    ["M9", 10.0, 25.0], ["M9", 10.0, 75.0], ["M9", 10.0, 125.0], ["M9", 10.0, 175.0], ["M9", 10.0, 225.0], ["M9", 10.0, 275.0],
+    ["M9", 60.0, 25.0], ["M9", 60.0, 75.0], ["M9", 60.0, 125.0], ["M9", 60.0, 175.0], ["M9", 60.0, 225.0], ["M9", 60.0, 275.0],
+    ["M9", 110.0, 25.0], ["M9", 110.0, 75.0], ["M9", 110.0, 125.0], ["M9", 110.0, 175.0], ["M9", 110.0, 225.0], ["M9", 110.0, 275.0],
+    ["M9", 160.0, 25.0], ["M9", 160.0, 75.0], ["M9", 160.0, 125.0], ["M9", 160.0, 175.0], ["M9", 160.0, 225.0], ["M9", 160.0, 275.0],
+    ["M9", 210.0, 25.0], ["M9", 210.0, 75.0], ["M9", 210.0, 125.0], ["M9", 210.0, 175.0], ["M9", 210.0, 225.0], ["M9", 210.0, 275.0],
+    ["M9", 260.0, 25.0], ["M9", 260.0, 75.0], ["M9", 260.0, 125.0], ["M9", 260.0, 175.0], ["M9", 260.0, 225.0], ["M9", 260.0, 275.0],
+]
+sources.VSS = [
+    ["M9", 32.4, 50.0], ["M9", 32.4, 100.0], ["M9", 32.4, 150.0], ["M9", 32.4, 200.0], ["M9", 32.4, 250.0], ["M9", 82.4, 50.0],
+    ["M9", 82.4, 100.0], ["M9", 82.4, 150.0], ["M9", 82.4, 200.0], ["M9", 82.4, 250.0], ["M9", 132.4, 50.0], ["M9", 132.4, 100.0],
+    ["M9", 132.4, 150.0], ["M9", 132.4, 200.0], ["M9", 132.4, 250.0], ["M9", 182.4, 50.0], ["M9", 182.4, 100.0], ["M9", 182.4, 150.0],
+    ["M9", 182.4, 200.0], ["M9", 182.4, 250.0], ["M9", 232.4, 50.0], ["M9", 232.4, 100.0], ["M9", 232.4, 150.0], ["M9", 232.4, 200.0],
+    ["M9", 232.4, 250.0], ["M9", 282.4, 50.0], ["M9", 282.4, 100.0], ["M9", 282.4, 150.0], ["M9", 282.4, 200.0], ["M9", 282.4, 250.0],
+]
 
 [[mode]]
 name = "func"
@@ -30,7 +49,7 @@ model = ["tb/macros/fakeram7_256x32.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the plain ones after the floorplan, and 16 chains are stitched by location after the first global placement: 15 on clk and one on pclk, each synchronizer's second stage right after its first"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -39,10 +58,9 @@ modes = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop synchronizer into every domain that it resets"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode holds the synchronized resets inactive during shift, so the reset pins reach no logic there"
+scheme = "synchroniser"
+from = ["u_clk_reset_sync.stage2"]
+reason = "the synchronized clk-domain reset, taken into the pclk domain by a two-flop synchronizer of its own, so that the APB slave answers with an error while the clk domain is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -58,3 +76,13 @@ reason = "APB request fields held in the pclk domain while request_level is high
 scheme = "qualified"
 from = ["u_apb.held_rdata", "u_apb.held_error"]
 reason = "APB response held in the clk domain while acknowledge_level is high, read in the pclk domain only after its synchronized copy rises"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data bits above bit 21, which no writable register holds (OFFSET ends at bit 21, CTRL at bit 1, TIMEOUT at bit 15)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts an access at apb_psel and raises apb_pready no earlier than the access phase, which the APB protocol puts in the cycle after the setup phase, so apb_penable carries nothing that the slave needs"
