@@ -5,8 +5,8 @@ The plan was reviewed twice before the units were built, each time by
 reading it against the requirements and working concrete cases through it.
 Each finding below has a failing case, a severity, the change made to the
 plan and the testbench run or flow run that covers it. Runs are named as in
-``design.json`` (``test=...``). The status column says whether that run
-passes on the current design; the README gives the commit.
+``design.json`` (``test=...``). Every run named here passes on the current
+design; the README gives the commit.
 
 First review
 ------------
@@ -155,7 +155,8 @@ a directed run on the design as built.
      - A core reports halted only with its reads, writes and refills
        complete, and the copy and any offset change start only with an
        empty table and all RACKs and WACKs voted.
-     - ``test=resync``, the message model
+     - ``test=resync_refill`` (16 reads open at the halt request), the
+       message model
    * - DR-14
      - Snoops were held off while the skew buffers drained, but an AR in
        the buffers waited for ``m_arready`` while the interconnect waited
@@ -164,7 +165,8 @@ a directed run on the design as built.
      - Snoops are accepted until the AR, AW and W buffers and the table
        are empty. Only then is ``m_acready`` lowered, and the hub waits for
        the open snoops' CR and CD beats alone.
-     - ``test=resync_snoops``, the message model
+     - ``test=resync_refill`` (read data held until this cluster answers a
+       snoop during the drain), the message model
    * - DR-15
      - A quiesce after a CR that promised data left two CD beats unsent,
        and discarded R and B responses left RACK and WACK owed, so the
@@ -173,4 +175,5 @@ a directed run on the design as built.
      - While quiescing the hub finishes every CD burst whose CR promised
        data, sends no second CR for it, and drives every owed RACK and
        WACK.
-     - ``test=second_fault``
+     - ``test=second_fault`` (a CD burst cut by the quiesce, R and B
+       arriving during it)
