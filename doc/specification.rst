@@ -151,30 +151,40 @@ FIFOs hold, so one beat a cycle is sustained at the largest offset
 
 Vote latency. The latest copy of a beat passes the port register, the FIFO
 head, the transport register at the voter and the m_ output register: four
-cycles, one under the five allowed. About 1,360 bits (AW 83, AR 83, W 145,
+cycles, one under the five allowed. A W beat released in the same cycle as
+its burst's AW waits one cycle more, because W never goes ahead of its AW
+at the m_ port. About 1,360 bits (AW 83, AR 83, W 145,
 CR 5, CD 129, RACK and WACK, with valids, from three cores) meet at the
 voter.
 
 Tracker. A read holds its entry from issue until its last R beat enters the
-bundle, about the interconnect's latency plus the burst. At one four-beat
-read and one four-beat write every four cycles and about 60 cycles of
-latency, about 15 read and 15 write entries are busy. The table size was
-set after the trial synthesis (see the README).
+bundle, about the interconnect's latency plus the burst, and a write until
+its B. In the workload run, with one four-beat read and one four-beat
+write every four cycles, at most 23 reads and writes are open. With 16 or
+20 entries the voted AR and AW beats wait for an entry and the vote latency
+reaches 27 and 11 cycles, so ``TRACKER_ENTRIES`` stays at 24 although a
+smaller table would bring the cell count nearer 50,000. The first synthesis
+gave about 72,000 cells, 24,566 of them flops; the three core groups alone
+hold 16,503 flops.
 
-Resynchronization budget. From the halt request: 16 cycles for the cores to
-halt (the testbench's core model), the drain with the line latency and the
-largest offset (about 45), 2,240 beats at one a cycle, about 30 cycles of
-pipeline and 38 for the restore and the staggered release: about 2,370 of
-the 2,500 cycles allowed, without snoop traffic.
+Resynchronization budget. From the halt request: the halt reaching the
+core with offset 32 and 16 cycles for it to halt (the testbench's core
+model), about 57 cycles; the drain with the snoop settle and the line wait,
+about 44; equalizing, 8; 2,240 beats at one a cycle; the final pass and
+pipeline, about 11; the restore wait, 40; and the release reaching the
+core with offset 32, 39. That is 2,438 cycles at the most, and the
+testbench measures 2,422, against the 2,500 allowed. Every set that a snoop
+marks adds 17 cycles.
 
 Floorplan
 ---------
 
 The core area follows from 53% starting utilization, counted as cells plus
 macros over the core. The macros take 30,157 um2 (18 x 33.25 x 46.8 um,
-4 x 16.72 x 21.6 um and 2 x 8.36 x 42.0 um), and the cells about 11,000 to
-13,000 um2, so the core is about 80,000 um2, near 283 um square. The outline
-is fixed at RTL freeze from the synthesized area.
+4 x 16.72 x 21.6 um and 2 x 8.36 x 42.0 um), and the synthesized cells
+about 12,000 um2, so the core is 282.5 x 283.0 um and the die, with a 5.4 um
+margin, 293.5 x 294.0 um. The outline is fixed at RTL freeze from the
+synthesized area.
 
 Each core's six 64x256 SRAMs sit against its own edge next to its pins:
 core A in two columns on the west, core C in two columns on the east, core
