@@ -38,8 +38,10 @@ equivalence: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(EQ_SED) -e "s|^golden_x:.*|$$(cat $(EQ_DIR)/golden_x)|" tools/eqcheck.job > $(EQ_DIR)/synth/job.yaml
 	cd $(EQ_DIR)/synth && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -1 eqcheck.log; echo "RTL against synthesis: exit $$status"; exit $$status
-	cp $(SYNTH_NETLIST) $(EQ_DIR)/placed/in/synth.v
-	cp $(PLACED_NETLIST) $(EQ_DIR)/placed/in/placed.v
+	# The stitched chains drive scan_out, which the synthesized netlist feeds straight from scan_in, so
+	# both sides lose those outputs; scan_en is held at 0 by the job.
+	python3 tools/drop_outputs.py $(SYNTH_NETLIST) $(EQ_DIR)/placed/in/synth.v --top $(DESIGN_NAME) --port scan_out
+	python3 tools/drop_outputs.py $(PLACED_NETLIST) $(EQ_DIR)/placed/in/placed.v --top $(DESIGN_NAME) --port scan_out
 	$(EQ_SED) tools/eqcheck_placed.job > $(EQ_DIR)/placed/job.yaml
 	cd $(EQ_DIR)/placed && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -1 eqcheck.log; echo "synthesis against placement: exit $$status"; exit $$status
