@@ -198,10 +198,10 @@ layout-picture: $(FINAL_DEF)
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-# Sign-off's function checks: the lock, design.json, every bench run and the mutants
+# Sign-off's function checks: the lock, design.json, every bench run, the mutants and coverage
 SIGNOFF_CI_OUT = build/signoff_ci
 signoff-function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_OUT)
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_OUT)
 
 # Protocol models, outside CI
 model:
