@@ -182,9 +182,14 @@ Floorplan
 The core area follows from 53% starting utilization, counted as cells plus
 macros over the core. The macros take 30,157 um2 (18 x 33.25 x 46.8 um,
 4 x 16.72 x 21.6 um and 2 x 8.36 x 42.0 um), and the synthesized cells
-about 12,000 um2, so the core is 282.5 x 283.0 um and the die, with a 5.4 um
-margin, 293.5 x 294.0 um. The outline is fixed at RTL freeze from the
-synthesized area.
+about 12,000 um2, so the core is about 283 um square.
+
+RTL freeze. The RTL is frozen with the commit that pins the outline in
+the flow's settings. From then on an RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it in ``runs/``.
+The frozen netlist has 12,269 um2 of cells, so at 53% the core is
+282.906 x 282.960 um (1,048 rows of 5,239 sites) and the die, with its
+5.4 um margin, 293.706 x 293.760 um, an aspect ratio of 1.0002.
 
 Each core's six 64x256 SRAMs sit against its own edge next to its pins:
 core A in two columns on the west, core C in two columns on the east, core

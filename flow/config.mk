@@ -15,6 +15,10 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL
 # Floorplan
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1
+# Outline fixed at RTL freeze: 53% of cells plus macros over the core for the frozen netlist
+# (12,269 um2 of cells, 30,157 um2 of macros), core 282.906 x 282.960 um, die 293.706 x 293.760 um
+export CORE_ROWS = 1048
+export CORE_SITES = 5239
 export CORE_MARGIN = 5.4
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
@@ -67,3 +71,4 @@ export HOLD_BUFFER_PERCENT = 20
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
 export DETAILED_ROUTE_ITERATIONS = 64
 export ECO_ROUNDS = 3
+export ECO_HOLD_MARGIN = 15

@@ -28,6 +28,13 @@ set site_width 0.054
 set rows [expr {int(ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+
+# The outline frozen with the RTL wins over the one that this netlist's area would give
+if {[info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]} {
+    set rows $::env(CORE_ROWS)
+    set sites $::env(CORE_SITES)
+    set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]

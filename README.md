@@ -10,7 +10,7 @@ disagrees is dropped, the cluster runs on in dual mode, and the core is
 restored from the other two over its state port and rejoins the vote. The
 block is built flat in ASAP7 at 1.125 GHz with 24 SRAM macros.
 
-![placement](doc/placement.png)
+![layout](doc/layout.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and integration rules in
@@ -21,11 +21,55 @@ ports, registers and integration rules in
 
 ## Targets and results
 
-RESULTS_TABLE
+The block is **not signed off**: the whole sign-off run on the routed hub
+has open items, listed in `signoff/pending`. Figures name the run that
+made them; runs are described in `runs/`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clock, SS 0.63 V 100 C | 889 ps | setup met in both modes at SS, TT and FF; flow WNS +23.0 ps | whole sign-off run on final-1 (RTL of dc3b63b) |
+| hold at SS and FF, both modes | 0 ps | func: -1.2 ps at FF on 5 ends; shift: -107 ps (clk-pclk crossings timed as one clock) | whole sign-off run on final-1 |
+| placed WNS at SS, func (trial netlist) | -45 ps or better | +39.6 ps, TNS 0 (ideal clocks, scan flops, gates, 5% OCV, 27 ps) | place-5 (CI flow, commit ecfdb80) |
+| clock skew at SS | 80 ps | 63.9 ps (worst branch, core C's gate) | final-1, `make clock-latency` |
+| insertion delay at SS | 350 ps | 334.4 ps | final-1 |
+| SRAM clock pins ahead of their writers | 20 to 30 ps | 12.2 to 34.2 ps; 10 of 24 outside | final-1 |
+| hold buffers | under 10% of cell area | 6.13% | final-1, `make cell-mix` |
+| SLVT cells | at most 25% | 0% | final-1 |
+| standard-cell idle power | at most 15% of full load | not measured yet | |
+| static IR drop per rail | 2.5% | not measured yet | |
+| DRC and LVS | clean | DRC passes (markers only in rules that stock blocks break), LVS passes | whole sign-off run on final-1 |
+| write beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, commit 4cacb71 |
+| read beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload` |
+| vote latency | at most 5 cycles | 4 | bench `test=workload` |
+| resynchronization | at most 2,500 cycles | 2,422 | bench `test=resync` |
+| cells | planned 50,000, at most 100,000 | 72,609 (24,795 flops, 24 SRAMs, 1,346 clock gates) | synthesis in CI, commit ecfdb80 |
+| starting utilization | 53% | 53.0% at the floorplan, 57% placed, 58.2% routed | place-5, final-1 |
+| outline, fixed at RTL freeze | near square, at most 1:1.2 | core 282.906 x 282.960 um, die 293.706 x 293.760 um (final-1 had 293.5 x 294.0) | floorplan of the frozen netlist |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (default draw) | CI, commit 5ebbb51 |
+| coverage | 90% of lines and branches | 97.0% of lines, 97.2% of branches | CI, commit 4cacb71 |
+
+`TRACKER_ENTRIES` is 24: at 16 or 20 entries the vote latency reaches 27
+and 11 cycles (`runs/tracker_entries.rst`), so the table stays at 24 though
+a smaller one would bring the cell count nearer 50,000.
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification and interface, both Murphi models with no open
+counterexample (`make model`, about two minutes), the full RTL with all 24
+SRAMs, the testbench with twelve passing runs, the mutant bars, the
+constraints by mode, coverage in CI, the flow through placement with its CI checks
+(equivalence of synthesis with the RTL and of placement with synthesis,
+the floorplan and scan check, the sign-off command's early checks), scan
+stitching, the clock tree, routing, the ECO stage and a GDS.
+
+Open, with figures in `signoff/pending`: hold in shift mode between the two
+clock domains and 1.2 ps of functional hold at FF; the SRAM clock lead;
+gate-level simulation, power and IR drop, which the first whole run could
+not reach; the scan flush simulation; and idle power.
+
+The RTL is frozen, and the outline with it: core 282.906 x 282.960 um, die
+293.706 x 293.760 um (`flow/config.mk`). Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Test command
 
@@ -33,8 +77,8 @@ CI runs `.ci/run`, which calls
 
     make ci
 
-This runs the sign-off command on the lock, design.json, every testbench run
-and the mutants, then the flow through placement with its checks:
+This runs the sign-off command on the lock, design.json, every testbench run,
+the mutants and coverage, then the flow through placement with its checks:
 equivalence of the synthesized netlist with the RTL, the floorplan and scan
 check, and the sign-off command's early checks on the placed layout.
 `make model` runs the two Murphi models (outside CI), and `make signoff`
