@@ -46,6 +46,14 @@ set_output_delay {*}$pclk_edge -min 0 $apb_outputs
 # are bounded to one clk period in place of a port budget.
 set_max_delay 889 -to [get_ports scan_out*]
 
+# Scan inputs
+# Once the chains are stitched, each scan_in pin reaches the SI pin of its chain's first flop, which no flop
+# takes while scan_en is 0. The pins are treated as static: an input delay of 0 gives the path a start, the
+# path is bounded to one clk period in place of a port budget, and it has no hold check.
+set_input_delay 0 -clock clk [get_ports scan_in*]
+set_max_delay 889 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+
 # Asynchronous resets
 # Each reset pin feeds only the first stage of its two-flop synchronizer. The pin has no timing relation to
 # either clock, so the path is bounded to one period of the synchronizer's clock and has no hold check. The

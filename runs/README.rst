@@ -16,7 +16,8 @@ place-3   72,311  later        placement   -48.5     -174.7    12.7        --   
 place-4   72,311  later        placement   29.1      0.0       20.7        --        --   45,385      placement_repair
 cts-1     91,807  later        clock tree  --        0.0       --          --        --   46,274      scan_chains_by_branch
 route-1   --      later        detailed    --        --        --          0         18   47,103      scan_chains_by_branch, sram_stack_gap
-final-1   96,448  latest       ECO, GDS    23.0      0.0       6.1 (FF)    0         0    46,641      sram_stack_gap, signoff_full
+final-1   96,448  dc3b63b      ECO, GDS    23.0      0.0       6.1 (FF)    0         0    46,641      sram_stack_gap, signoff_full
+place-5   72,609  ecfdb80      placement   39.6      0.0       20.8        --        --   45,612      --
 ========  ======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
 
 Cells from cts-1 on count every instance but taps and fillers, hold and clock buffers included, so they are
