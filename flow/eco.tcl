@@ -8,12 +8,30 @@ read_constraints
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(PLACE_DONT_USE)
+
+# Scan ports
+# Functional mode keeps the scan ports out of hold: scan_in counts from the ideal clock edge with hold cut,
+# and scan_out has only a bound. The repair takes the shift mode's hold instead, with each chain's ports
+# counted from the mean arrival of its own clock, which is pclk for the last chain only.
+unset_input_delay -clock clk [get_ports scan_in*]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+set clk_edge [at_mean_arrival clk]
+set pclk_edge [at_mean_arrival pclk]
+set last_chain [expr {$::env(SCAN_CHAINS) - 1}]
+for {set chain 0} {$chain <= $last_chain} {incr chain} {
+    set edge [expr {$chain == $last_chain ? $pclk_edge : $clk_edge}]
+    set_input_delay {*}$edge 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_extraction_rules_file $rules
 
 # The fillers leave no room for repair cells, so they come out for the repair and go back after it.
+# Hold gets a wider margin here than in the earlier stages, because sign-off put the clocks behind the root
+# gates and clock gates up to 10 ps later at FF than this session does (run final-1).
 remove_fillers
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]
 filler_placement $::env(FILL_CELLS)
 global_connect
