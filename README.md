@@ -28,7 +28,7 @@ made them; runs are described in `runs/`.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, SS 0.63 V 100 C | 889 ps | setup met in both modes at SS, TT and FF; flow WNS +23.0 ps | whole sign-off run on final-1 (RTL of dc3b63b) |
-| hold at SS and FF, both modes | 0 ps | func: -1.2 ps at FF on 5 ends; shift: -107 ps (clk-pclk crossings timed as one clock) | whole sign-off run on final-1 |
+| hold at SS and FF, both modes | 0 ps | func: -1.2 ps at FF on 5 ends; shift: -107 ps (clk-pclk crossings timed as one clock); both since addressed in the constraints and the ECO, not yet re-timed by sign-off | whole sign-off run on final-1 |
 | placed WNS at SS, func (trial netlist) | -45 ps or better | +39.6 ps, TNS 0 (ideal clocks, scan flops, gates, 5% OCV, 27 ps) | place-5 (CI flow, commit ecfdb80) |
 | clock skew at SS | 80 ps | 63.9 ps (worst branch, core C's gate) | final-1, `make clock-latency` |
 | insertion delay at SS | 350 ps | 334.4 ps | final-1 |
@@ -63,9 +63,11 @@ the floorplan and scan check, the sign-off command's early checks), scan
 stitching, the clock tree, routing, the ECO stage and a GDS.
 
 Open, with figures in `signoff/pending`: hold in shift mode between the two
-clock domains and 1.2 ps of functional hold at FF; the SRAM clock lead;
-gate-level simulation, power and IR drop, which the first whole run could
-not reach; the scan flush simulation; and idle power.
+clock domains and 1.2 ps of functional hold at FF (fixes made, sign-off
+timing of a new layout still to come); the SRAM clock lead; gate-level
+simulation, power and IR drop, which the first whole run could not reach;
+the checks that run did not finish (clocks, sdc, constrained, exceptions,
+routing); the scan flush simulation; and idle power.
 
 The RTL is frozen, and the outline with it: core 282.906 x 282.960 um, die
 293.706 x 293.760 um (`flow/config.mk`). Later RTL changes need a reason
