@@ -7,18 +7,19 @@ propagated, at the slow corner for setup and at the fast one for hold. Placement
 on placement estimates, final rows on extracted parasitics. Area is the design area of cells and SRAMs in a
 core of about 283 x 283 um. A record is named where the run decided something.
 
-========  ======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
-run       cells   RTL          stage       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  record
-========  ======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
-place-1   71,618  first full   placement   -34.3     -149.5    12.5        --        --   45,390      clock_gate_test_enable
-place-2   71,642  first full   placement   -8.6      -40.9     12.7        --        --   45,311      clock_gate_test_enable
-place-3   72,311  later        placement   -48.5     -174.7    12.7        --        --   45,429      placement_repair
-place-4   72,311  later        placement   29.1      0.0       20.7        --        --   45,385      placement_repair
-cts-1     91,807  later        clock tree  --        0.0       --          --        --   46,274      scan_chains_by_branch
-route-1   --      later        detailed    --        --        --          0         18   47,103      scan_chains_by_branch, sram_stack_gap
-final-1   96,448  dc3b63b      ECO, GDS    23.0      0.0       6.1 (FF)    0         0    46,641      sram_stack_gap, signoff_full
-place-5   72,609  ecfdb80      placement   39.6      0.0       20.8        --        --   45,612      --
-========  ======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
+========  =======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
+run       cells    RTL          stage       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  record
+========  =======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
+place-1   71,618   first full   placement   -34.3     -149.5    12.5        --        --   45,390      clock_gate_test_enable
+place-2   71,642   first full   placement   -8.6      -40.9     12.7        --        --   45,311      clock_gate_test_enable
+place-3   72,311   later        placement   -48.5     -174.7    12.7        --        --   45,429      placement_repair
+place-4   72,311   later        placement   29.1      0.0       20.7        --        --   45,385      placement_repair
+cts-1     91,807   later        clock tree  --        0.0       --          --        --   46,274      scan_chains_by_branch
+route-1   --       later        detailed    --        --        --          0         18   47,103      scan_chains_by_branch, sram_stack_gap
+final-1   96,448   dc3b63b      ECO, GDS    23.0      0.0       6.1 (FF)    0         0    46,641      sram_stack_gap, signoff_full
+place-5   72,609   ecfdb80      placement   39.6      0.0       20.8        --        --   45,612      --
+final-2   103,167  5ebbb51      ECO, GDS    23.4      0.0       15.7 (FF)   0         0    47,186      hold_closure
+========  =======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
 
 Cells from cts-1 on count every instance but taps and fillers, hold and clock buffers included, so they are
 not comparable with the synthesized counts above them. The slacks that cts-1 and route-1 printed are left
