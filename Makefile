@@ -66,6 +66,7 @@ $(FINAL_INPUTS): $(ROUTED_DB) FORCE
 	$(call inputs_of,$(ROUTED_DB) flow/eco.tcl flow/common.tcl $(FUNC_SDC) flow/config.mk)
 
 include tools/tools.mk
+include tools/netlist_sim.mk
 
 synth: $(SYNTH_NETLIST)
 	python3 flow/count_cells.py $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/cell_count.rpt
@@ -126,36 +127,116 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	python3 flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
 	  --gds $(CELL_GDS) --allow-empty 'fakeram7_.*' --out $@
 
+include tools/xcheck.mk
+
+# Four-state simulation in which no control output of the hub may be unknown in or after reset
+XCHECK_DIR = build/xcheck
+XCHECK_BENCH = $(wildcard tb/macros/*.v) tb/xcheck_tb.sv
+XCHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+# The platform ships only RVT models. The LVT cells behave alike, so the models are copied under the LVT names.
+$(XCHECK_DIR)/cells_lvt.v: $(XCHECK_CELL_MODELS)
+	test -n "$(XCHECK_CELL_MODELS)"
+	mkdir -p $(XCHECK_DIR)
+	sed -E 's/\b(\w+)_ASAP7_75t_R\b/\1_ASAP7_75t_L/g' $(XCHECK_CELL_MODELS) > $@
+
+xcheck: $(XCHECK_DIR)/cells_lvt.v
+	printf '%s\n' $(RTL_FILES) $(XCHECK_DIR)/cells_lvt.v $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl.f
+	$(XCHECK_SIM) -f $(XCHECK_DIR)/rtl.f > $(XCHECK_DIR)/rtl.log 2>&1 || { tail -40 $(XCHECK_DIR)/rtl.log; exit 1; }
+	grep '^XCHECK PASS' $(XCHECK_DIR)/rtl.log
+
+# The same bench on the synthesized netlist
+xcheck-gates: $(SYNTH_NETLIST) $(XCHECK_DIR)/cells_lvt.v
+	printf '%s\n' $(XCHECK_CELL_MODELS) $(XCHECK_DIR)/cells_lvt.v $(SYNTH_NETLIST) $(XCHECK_BENCH) > $(XCHECK_DIR)/gates.f
+	$(XCHECK_SIM) -f $(XCHECK_DIR)/gates.f > $(XCHECK_DIR)/gates.log 2>&1 || { tail -40 $(XCHECK_DIR)/gates.log; exit 1; }
+	grep '^XCHECK PASS' $(XCHECK_DIR)/gates.log
+
+# The check must refuse the m_ valids without their reset, sys_error without its reset, and a run whose
+# registers start at 0
+xcheck-fails: $(XCHECK_DIR)/cells_lvt.v
+	mkdir -p $(XCHECK_DIR)/bad
+	sed "/m_valid <= 1'b0;/d" rtl/hub_skid.sv > $(XCHECK_DIR)/bad/hub_skid.sv
+	sed "/sys_error <= 1'b0;/d" rtl/hub_mode_ctrl.sv > $(XCHECK_DIR)/bad/hub_mode_ctrl.sv
+	! cmp -s rtl/hub_skid.sv $(XCHECK_DIR)/bad/hub_skid.sv
+	! cmp -s rtl/hub_mode_ctrl.sv $(XCHECK_DIR)/bad/hub_mode_ctrl.sv
+	printf '%s\n' $(subst rtl/hub_skid.sv,$(XCHECK_DIR)/bad/hub_skid.sv,$(RTL_FILES)) \
+	  $(XCHECK_DIR)/cells_lvt.v $(XCHECK_BENCH) > $(XCHECK_DIR)/bad/skid.f
+	printf '%s\n' $(subst rtl/hub_mode_ctrl.sv,$(XCHECK_DIR)/bad/hub_mode_ctrl.sv,$(RTL_FILES)) \
+	  $(XCHECK_DIR)/cells_lvt.v $(XCHECK_BENCH) > $(XCHECK_DIR)/bad/mode.f
+	printf '%s\n' $(RTL_FILES) $(XCHECK_DIR)/cells_lvt.v $(XCHECK_BENCH) > $(XCHECK_DIR)/bad/zero.f
+	if $(XCHECK_SIM) -f $(XCHECK_DIR)/bad/skid.f > $(XCHECK_DIR)/bad/skid.log 2>&1; then \
+	  echo "the check passed m_ valids without reset"; exit 1; fi
+	grep 'XCHECK FAIL m_arvalid is unknown .* in reset' $(XCHECK_DIR)/bad/skid.log
+	if $(XCHECK_SIM) -f $(XCHECK_DIR)/bad/mode.f > $(XCHECK_DIR)/bad/mode.log 2>&1; then \
+	  echo "the check passed sys_error without reset"; exit 1; fi
+	grep 'XCHECK FAIL sys_error is unknown .* after reset' $(XCHECK_DIR)/bad/mode.log
+	if $(XCHECK_SIM) $(XCHECK_REGISTERS_AT_ZERO) -f $(XCHECK_DIR)/bad/zero.f > $(XCHECK_DIR)/bad/zero.log 2>&1; then \
+	  echo "the check passed a run with registers at 0"; exit 1; fi
+	grep 'XCHECK FAIL .* not four-state' $(XCHECK_DIR)/bad/zero.log
+	echo "the unknown-value check refused all three bad runs"
+
+.PHONY: xcheck xcheck-gates xcheck-fails
+
+include tools/power_sim.mk
+
+# Idle standard-cell power as a share of full load, from gate-level runs of the bench on the final layout
+POWER_DIR = build/power_share
+POWER_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(wildcard tb/macros/*.v)
+idle-power: $(FINAL_DB) $(FINAL_NETLIST)
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power_share.py --netlist $(FINAL_NETLIST) --models $(POWER_MODELS) --layout $(FINAL_DB) \
+	  --spef $(FINAL_DIR)/$(DESIGN_NAME).spef --sdc $(FUNC_SDC) --simulator '$(POWER_SIM)' \
+	  --simulator-activity '$(POWER_SIM_ACTIVITY)' --router '$(POWER_LAYOUT)' --work $(POWER_DIR)/runs \
+	  > $(POWER_DIR)/idle_power.rpt; status=$$?; cat $(POWER_DIR)/idle_power.rpt; exit $$status
+
+# The same check must refuse an idle run as busy as the workload, and a report whose pins lack activity
+idle-power-fails:
+	mkdir -p $(POWER_DIR)
+	if python3 scripts/power_share.py --reports tests/cases/bad_power_busy_idle.rpt tests/cases/bad_power_busy_idle.rpt \
+	  > $(POWER_DIR)/bad_busy_idle.log; then echo "the idle-power check passed a busy idle run"; exit 1; fi
+	grep -q "^FAIL idle share" $(POWER_DIR)/bad_busy_idle.log
+	if python3 scripts/power_share.py --reports tests/cases/bad_power_busy_idle.rpt tests/cases/bad_power_unannotated.rpt \
+	  > $(POWER_DIR)/bad_unannotated.log; then echo "the idle-power check passed an unannotated report"; exit 1; fi
+	grep -q "^FAIL annotation idle" $(POWER_DIR)/bad_unannotated.log
+	echo "the idle-power check refused both bad inputs"
+
+.PHONY: idle-power idle-power-fails
+
 # Own checks on the final layout: clock latency per branch and SRAM, scan flush, cell mix
 ARRIVALS = $(FINAL_DIR)/clock_arrivals.tsv
 clock-latency: $(FINAL_DB)
 	LAYOUT=$(FINAL_DB) SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef ARRIVALS=$(ARRIVALS) \
 	  $(RUN_LAYOUT) -log $(FINAL_DIR)/clock_arrivals.log scripts/clock_arrivals.tcl > /dev/null
-	python3 scripts/clock_latency.py $(ARRIVALS) | tee $(FINAL_DIR)/clock_latency.rpt
+	python3 scripts/clock_latency.py $(ARRIVALS) > $(FINAL_DIR)/clock_latency.rpt; \
+	  status=$$?; cat $(FINAL_DIR)/clock_latency.rpt; exit $$status
 
 SCAN_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(wildcard tb/macros/*.v)
 scan-flush: $(FINAL_NETLIST)
 	python3 scripts/scan_flush.py --netlist $(FINAL_NETLIST) --models $(SCAN_MODELS) --chains $(SCAN_CHAINS) \
-	  --work $(BUILD_DIR)/scan_flush | tee $(FINAL_DIR)/scan_flush.rpt
+	  --simulator '$(NETLIST_SIM)' --work $(BUILD_DIR)/scan_flush > $(FINAL_DIR)/scan_flush.rpt; \
+	  status=$$?; cat $(FINAL_DIR)/scan_flush.rpt; exit $$status
 
 CELL_MIX_LEF = $(LEF_FILES) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 cell-mix: $(FINAL_DEF)
-	python3 scripts/check_cell_mix.py --def $(FINAL_DEF) --lef $(CELL_MIX_LEF) | tee $(FINAL_DIR)/cell_mix.rpt
+	python3 scripts/check_cell_mix.py --def $(FINAL_DEF) --lef $(CELL_MIX_LEF) > $(FINAL_DIR)/cell_mix.rpt; \
+	  status=$$?; cat $(FINAL_DIR)/cell_mix.rpt; exit $$status
 
-own-checks: clock-latency scan-flush cell-mix
+own-checks: clock-latency scan-flush cell-mix idle-power
 
 # Each own check must refuse a bad input, each for its own reason
-own-checks-fail: $(FINAL_NETLIST)
+own-checks-fail: $(FINAL_NETLIST) idle-power-fails
 	mkdir -p $(BUILD_DIR)/bad
-	for case in hold_share slvt_share utilization; do \
-	  if python3 scripts/check_cell_mix.py --def tests/cases/bad_$$case.def --lef $(CELL_MIX_LEF) > $(BUILD_DIR)/bad/$$case.log; \
-	  then echo "the cell mix check passed bad_$$case"; exit 1; fi; \
-	  grep -q "^FAIL $$case" $(BUILD_DIR)/bad/$$case.log || { echo "the cell mix check missed $$case"; exit 1; }; done
+	for case in hold_share:hold_buffer_share slvt_share:slvt_share utilization:utilization; do \
+	  name=$${case%%:*}; rule=$${case##*:}; \
+	  if python3 scripts/check_cell_mix.py --def tests/cases/bad_$$name.def --lef $(CELL_MIX_LEF) > $(BUILD_DIR)/bad/$$name.log; \
+	  then echo "the cell mix check passed bad_$$name"; exit 1; fi; \
+	  grep -q "^FAIL $$rule:" $(BUILD_DIR)/bad/$$name.log || { echo "the cell mix check missed $$rule"; exit 1; }; done
 	if python3 scripts/clock_latency.py tests/cases/bad_clock_arrivals.tsv > $(BUILD_DIR)/bad/clock.log; \
 	  then echo "the latency check passed a bad tree"; exit 1; fi
 	grep -q "lead 5.0 ps" $(BUILD_DIR)/bad/clock.log
 	if python3 scripts/scan_flush.py --netlist $(FINAL_NETLIST) --models $(SCAN_MODELS) --chains $(SCAN_CHAINS) \
-	  --expect tests/cases/bad_scan_chains.txt --work $(BUILD_DIR)/scan_flush_bad > $(BUILD_DIR)/bad/scan.log; \
+	  --simulator '$(NETLIST_SIM)' --expect tests/cases/bad_scan_chains.txt --work $(BUILD_DIR)/scan_flush_bad \
+	  > $(BUILD_DIR)/bad/scan.log; \
 	  then echo "the scan flush passed a wrong chain"; exit 1; fi
 	grep -q "MISMATCH chain 3" $(BUILD_DIR)/bad/scan.log
 	echo "every own check refused its bad input"
@@ -187,7 +268,7 @@ check-floorplan-fails:
 	  { echo "the floorplan check missed $$rule"; exit 1; }; done
 	echo "the floorplan check refused the bad layout on: $(BAD_FLOORPLAN_RULES)"
 
-ci-flow: synth place equivalence check-floorplan check-floorplan-fails early
+ci-flow: synth xcheck-gates place equivalence check-floorplan check-floorplan-fails early
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/doc/placement.png openroad -exit -no_splash flow/picture.tcl
@@ -208,6 +289,6 @@ model:
 	$(MAKE) -C model/murphi
 
 # What CI runs on every landing
-ci: signoff-function ci-flow
+ci: signoff-function xcheck xcheck-fails idle-power-fails ci-flow
 
 .PHONY: signoff-function model ci signoff own-checks own-checks-fail clock-latency scan-flush cell-mix

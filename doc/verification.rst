@@ -116,3 +116,87 @@ Known weaknesses
   that fails without it (two mutants of the sign-off draw survive there).
 * The flag and cycle counters are not run long enough to reach their high
   bits.
+
+Unknown values in and after reset
+---------------------------------
+
+A short four-state simulation (``tb/xcheck_tb.sv``, ``make xcheck``) checks
+that no control output of the hub is unknown while it is in reset or after
+it leaves. The bench holds ``rst_n`` low for 120 ``clk`` cycles and
+``presetn`` for six ``pclk`` cycles, with every valid at 0, ``test_mode`` and
+``scan_en`` at 0, the core readies following ``x_core_rst_n`` and every
+address, data and ID input unknown. One APB read is made while the ``clk``
+domain is still in reset and must end with ``apb_pslverr``. After ``rst_n``
+rises the bench reads ID, sets ``cores_run``, and each core sends one read
+and one single-beat write as soon as it starts. The interconnect answers
+both and stalls its readies at random, and ``sys_irq`` changes every 64
+cycles. The run ends 1,200 cycles after reset with STATUS, VOTES (5) and
+the beat counts at the ``m_`` port checked, so the outputs are seen idle and
+under a little traffic.
+
+Every output is sampled half a cycle after each edge of its clock, from the
+fourth edge after its reset fell (the synchronizer and the reset itself
+take the first three) to the end of the run. An output that is unknown is
+reported once in reset and once after, with its name and time, and the run
+then fails.
+
+======================== ================================================================ ==========================
+group                    outputs                                                          rule
+======================== ================================================================ ==========================
+control, ``clk`` domain  ``x_awready``, ``x_arready``, ``x_wready``, ``x_crready``,       never unknown
+                         ``x_cdready``, ``x_rvalid``, ``x_bvalid``, ``x_acvalid``,
+                         ``x_st_req_valid``, ``x_halt_req``, ``x_core_rst_n``, ``x_irq``,
+                         every ``m_`` valid and ready, ``m_rack``, ``m_wack``,
+                         ``sys_reset_req``, ``sys_error`` (48 ports)
+in reset                 every core and ``m_`` ready and valid, ``x_core_rst_n``          0
+control, ``pclk`` domain ``apb_pready``, ``apb_pslverr``                                  never unknown
+last beat                ``x_rlast``, ``m_wlast``, ``m_cdlast``                           known while the valid is 1
+payload                  R, B, AC and state requests at the cores, AW, AR, W, CR          known while the valid is 1
+                         and CD at ``m_``, ``apb_prdata`` (with ``apb_pready``)
+======================== ================================================================ ==========================
+
+``scan_out`` is not checked, because until the chains are stitched it is
+``scan_in``, which the bench leaves unknown.
+
+============================================ ======== ===================================================================
+run                                          seconds  result
+============================================ ======== ===================================================================
+RTL, seed 1 (``make xcheck``)                0.7      pass, 69,486 samples, 1,325 cycles after reset, seeds 2 to 5 too
+synthesized netlist (``make xcheck-gates``)  2.9      pass, the same samples
+routed netlist, run by hand                  9.5      pass
+RTL with ``+strict_last``                    0.7      fail, see below
+============================================ ======== ===================================================================
+
+The netlist runs use the platform's RVT cell models, copied under the LVT
+names since the platform ships none, and the same copy models the root
+clock gate's cell in the RTL run.
+
+``make xcheck-fails`` shows that the check can fail. It runs the bench three
+more times, each of which must fail with the message given.
+
+========================================================= ===================================================================
+bad run                                                   reported
+========================================================= ===================================================================
+``hub_skid`` with the reset of ``m_valid`` removed        ``m_awvalid``, ``m_arvalid``, ``m_wvalid``, ``m_crvalid`` and
+                                                          ``m_cdvalid`` unknown in reset
+``hub_mode_ctrl`` with the reset of ``sys_error`` removed  ``sys_error`` unknown in reset and for all 1,325 cycles after
+registers starting at 0                                   outputs known before the first edge, so the run is not four-state
+========================================================= ===================================================================
+
+The broken modules are copies made in the build folder, and the target
+fails if the edit did not change them.
+
+Two things were found in the RTL. First, the last-beat bits are carried
+with their payload and have no reset, so ``x_rlast`` is unknown until the
+first R beat reaches the core (183 to 215 cycles after reset here),
+``m_wlast`` until the first W beat and ``m_cdlast`` for the whole run. AXI
+reads a last-beat bit only with its valid, so the bench holds them to the
+payload rule, and ``+strict_last`` shows the difference. Second, the
+assertions ``credit_within_depth`` and ``credit_no_underflow`` of
+``hub_ingress`` fail at the first ``clk`` edge of a four-state run, because
+the synchronized reset that disables them is still unknown. The bench
+turns the hub's assertions off for the first four edges.
+
+Not covered are ``test_mode`` or ``scan_en`` at 1, snoops, the state port,
+a resync, a second reset after traffic, and unknown values on the valids
+themselves.

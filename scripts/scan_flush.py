@@ -3,15 +3,17 @@
 chain in shift mode in the simulator and checked at scan_out."""
 import argparse
 import collections
-import glob
 import os
 import re
+import shlex
 import subprocess
 import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINVDC")
 
 
 def read_netlist(path):
@@ -41,11 +43,11 @@ def next_flop(loads, net, inverted, end_port):
             if master.startswith("SDF") and pin == "SI":
                 return (name, pins["QN"]), inverted
         for master, name, pin, pins in loads.get(net, []):
-            if depth < 12 and pin == "A" and (master.startswith("BUF") or master.startswith("INV") or master == "assign"):
+            if depth < 12 and pin == "A" and (master.startswith(BUFFERS + INVERTERS) or master == "assign"):
                 out = pins.get("Y")
                 if out and out not in seen:
                     seen.add(out)
-                    queue.append((out, inverted ^ master.startswith("INV"), depth + 1))
+                    queue.append((out, inverted ^ master.startswith(INVERTERS), depth + 1))
     raise ValueError(f"the chain stops at net {net}")
 
 
@@ -76,8 +78,8 @@ BENCH = """`timescale 1ns/1ps
 module scan_flush_tb;
   localparam int CHAINS = {count};
   localparam int CYCLES = {cycles};
-  localparam int LENGTH [CHAINS] = '{{{lengths}}};
-  localparam bit INVERTED [CHAINS] = '{{{inverted}}};
+  int length [CHAINS] = '{{{lengths}}};
+  bit inverted [CHAINS] = '{{{inverted}}};
   logic clk = 0;
   logic pclk = 0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -102,9 +104,9 @@ module scan_flush_tb;
       pclk = 1;
       #1;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle + 1 >= LENGTH[chain]) begin
+        if (cycle + 1 >= length[chain]) begin
           checked++;
-          if (scan_out[chain] !== (sent[chain][cycle + 1 - LENGTH[chain]] ^ INVERTED[chain])) begin
+          if (scan_out[chain] !== (sent[chain][cycle + 1 - length[chain]] ^ inverted[chain])) begin
             if (errors < 10) $display("MISMATCH chain %0d cycle %0d: scan_out %b", chain, cycle, scan_out[chain]);
             errors++;
           end
@@ -142,6 +144,8 @@ def main():
     parser.add_argument("--expect", help="chain table (index, length, inverted) to hold the simulation to, in place of the trace")
     parser.add_argument("--work", required=True)
     parser.add_argument("--extra", type=int, default=64, help="cycles past the longest chain")
+    parser.add_argument("--simulator", required=True, help="simulator command, to which a source list is given with -f")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -168,16 +172,24 @@ def main():
                                   inverted=", ".join(f"1'b{inverted}" for _, _, inverted in chains)))
     cells = [path for path in args.models if "_ASAP7_75t" in open(path).read(4000) or "stdcell" in path]
     models = list(args.models) + [lvt_models(cells, args.work)]
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module",
-               "scan_flush_tb", "-Mdir", os.path.join(args.work, "obj"), "-o", "scan_flush", bench, args.netlist] + models
-    build = subprocess.run(command, capture_output=True, text=True)
-    if build.returncode:
-        print(build.stdout[-3000:], build.stderr[-3000:])
-        print("FAIL the simulator could not build the flush bench")
+    sources = os.path.abspath(os.path.join(args.work, "sources.f"))
+    with open(sources, "w") as handle:
+        handle.write(f"{os.path.abspath(bench)}\n{os.path.abspath(args.netlist)}\n")
+        handle.writelines(f"-v {os.path.abspath(path)}\n" for path in models)
+
+    # The models go in as libraries, so the bench is the only top.
+    command = shlex.split(args.simulator) + ["-f", sources]
+    try:
+        run = subprocess.run(command, cwd=args.work, capture_output=True, text=True, timeout=args.timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        print(f"FAIL the simulator did not finish: {error}")
         return 1
-    run = subprocess.run([os.path.join(args.work, "obj", "scan_flush")], capture_output=True, text=True)
     print(run.stdout[-2000:])
-    return 0 if "SCAN FLUSH PASS" in run.stdout and run.returncode == 0 else 1
+    if "SCAN FLUSH" not in run.stdout or run.returncode:
+        print(run.stderr[-3000:])
+        print(f"FAIL the simulator could not build or run the flush bench (exit {run.returncode})")
+        return 1
+    return 0 if "SCAN FLUSH PASS" in run.stdout else 1
 
 
 if __name__ == "__main__":
