@@ -63,7 +63,7 @@ $(ROUTE_INPUTS): $(CTS_DB) FORCE
 	$(call inputs_of,$(CTS_DB) flow/route.tcl flow/common.tcl $(FUNC_SDC) flow/config.mk)
 
 $(FINAL_INPUTS): $(ROUTED_DB) FORCE
-	$(call inputs_of,$(ROUTED_DB) flow/eco.tcl flow/common.tcl $(FUNC_SDC) flow/config.mk)
+	$(call inputs_of,$(ROUTED_DB) flow/eco.tcl flow/sram_clock_eco.tcl flow/common.tcl $(FUNC_SDC) flow/config.mk)
 
 include tools/tools.mk
 include tools/netlist_sim.mk

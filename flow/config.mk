@@ -72,3 +72,10 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
 export DETAILED_ROUTE_ITERATIONS = 64
 export ECO_ROUNDS = 3
 export ECO_HOLD_MARGIN = 15
+
+# SRAM clock taps again on the routed tree, in the ECO (flow/sram_clock_eco.tcl)
+export SRAM_ECO_ROUNDS = 6
+export SRAM_ECO_REACH = 80
+export SRAM_TAP_WIRE_DELAY = 0.1
+export SRAM_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export SRAM_DELAY_STEP = 15

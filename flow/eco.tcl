@@ -31,6 +31,11 @@ set_extraction_rules_file $rules
 # Hold gets a wider margin here than in the earlier stages, because sign-off put the clocks behind the root
 # gates and clock gates up to 10 ps later at FF than this session does (run final-1).
 remove_fillers
+
+# The timer takes an extraction only with -for_timing, or by way of a SPEF file
+extract_parasitics -for_timing -ext_model_file $rules
+source [file join [file dirname [info script]] sram_clock_eco.tcl]
+
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]
 filler_placement $::env(FILL_CELLS)
@@ -50,6 +55,7 @@ write_sdc [stage_file final sdc]
 # Timing on extracted parasitics
 extract_parasitics -ext_model_file $rules
 write_spef [stage_file final spef]
+read_spef [stage_file final spef]
 report_corner_slacks
 report_checks -scene slow -path_delay max -group_path_count 30 -fields {fanout cap slew input_pins} -digits 1 > $report_dir/setup.rpt
 report_checks -scene fast -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold.rpt
