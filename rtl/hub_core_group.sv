@@ -70,12 +70,19 @@ module hub_core_group
       taken <= take;
   end
 
+  // Payload is loaded only with its handshake, so that synthesis gates these registers' clock while the
+  // core is idle. The skew FIFOs read a beat only in the cycle after its handshake.
   always_ff @(posedge clk) begin
-    aw_beat <= core_out.aw;
-    ar_beat <= core_out.ar;
-    w_beat <= core_out.w;
-    cr_beat <= core_out.cr;
-    cd_beat <= core_out.cd;
+    if (take[CH_AW])
+      aw_beat <= core_out.aw;
+    if (take[CH_AR])
+      ar_beat <= core_out.ar;
+    if (take[CH_W])
+      w_beat <= core_out.w;
+    if (take[CH_CR])
+      cr_beat <= core_out.cr;
+    if (take[CH_CD])
+      cd_beat <= core_out.cd;
   end
 
   // Inbound-ready check on the beats presented last cycle
@@ -103,7 +110,8 @@ module hub_core_group
   end
 
   always_ff @(posedge clk) begin
-    state_rsp_rdata <= core_out.st_rsp_rdata;
+    if (core_out.st_rsp_valid)
+      state_rsp_rdata <= core_out.st_rsp_rdata;
   end
 
   // Delay line
@@ -151,13 +159,19 @@ module hub_core_group
     end
   end
 
+  // Payload towards the core follows its valid, for the same reason
   always_ff @(posedge clk) begin
-    core_in.r <= line_out.r;
-    core_in.b <= line_out.b;
-    core_in.ac <= line_out.ac;
-    core_in.st_req_write <= state_req.write;
-    core_in.st_req_addr <= state_req.addr;
-    core_in.st_req_wdata <= state_req.wdata;
+    if (line_out.r_valid)
+      core_in.r <= line_out.r;
+    if (line_out.b_valid)
+      core_in.b <= line_out.b;
+    if (line_out.ac_valid)
+      core_in.ac <= line_out.ac;
+    if (state_req.valid) begin
+      core_in.st_req_write <= state_req.write;
+      core_in.st_req_addr <= state_req.addr;
+      core_in.st_req_wdata <= state_req.wdata;
+    end
   end
 
   // Wait from the port register to the slot, decoded on the free-running clock
