@@ -38,6 +38,13 @@ source [file join [file dirname [info script]] sram_clock_eco.tcl]
 
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]
+
+# The repair moves the SRAM clock pins by a few ps, so they are tuned once more and the repair runs again
+# on what that changed
+extract_parasitics -for_timing -ext_model_file $rules
+source [file join [file dirname [info script]] sram_clock_eco.tcl]
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
+    -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -121,7 +121,10 @@ foreach sram $srams {
     dict set writers $sram [writer_arrival $sram]
 }
 
-set delays 0
+set delays [llength [get_cells -quiet sram_clkdly_*]]
+# Tap moves are made in the first round only, since a far tap's wire and the load it adds to its net are
+# hard to foresee. Later rounds resize the buffer or add a delay buffer ahead of it, which are measured
+# in place.
 for {set round 1} {$round <= $::env(SRAM_ECO_ROUNDS)} {incr round} {
     set changed {}
     set touched {}
@@ -150,30 +153,37 @@ for {set round 1} {$round <= $::env(SRAM_ECO_ROUNDS)} {incr round} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-        # Best pair of tap and size, from the misses of each size at the present tap
-        set size_misses [size_misses $buffer $pin $target]
-        set best [list $tap [[$buffer getMaster] getName] [expr {abs($miss)}] $miss]
-        foreach net [tree_nets [branch_root $tap]] {
-            set distance 0.0
-            set shift 0.0
-            if {$net ne $tap} {
+        # Shifts: the present tap, a delay buffer where there is none yet, and in the first round other taps
+        set shifts [list [list $tap 0 0.0]]
+        if {$head eq $buffer} { lappend shifts [list $tap 1 $::env(SRAM_DELAY_STEP)] }
+        if {$round == 1 && abs($miss) > 2 * $tap_tolerance} {
+            foreach net [tree_nets [branch_root $tap]] {
+                if {$net eq $tap || [lsearch -exact $touched $net] >= 0} continue
                 set distance [net_distance $net $x $y]
                 if {$distance > $tap_reach} continue
                 set time [eco_arrival [driver_pin $net]]
                 if {$time eq ""} continue
-                set shift [expr {$time - $tap_time + $tap_wire_delay * $distance}]
-            }
-            if {$net ne $tap && [lsearch -exact $touched $net] >= 0} continue
-            dict for {size size_miss} $size_misses {
-                set estimate [expr {$shift + $size_miss}]
-                if {abs($estimate) < [lindex $best 2] - 1.0} { set best [list $net $size [expr {abs($estimate)}] $estimate] }
+                lappend shifts [list $net 0 [expr {$time - $tap_time + $tap_wire_delay * $distance}]]
             }
         }
-        lassign $best new_tap new_size expected signed
 
-        # An SRAM that no tap makes late enough gets a delay buffer ahead of its own
-        set delayed 0
-        if {$signed < -$tap_tolerance - $::env(SRAM_DELAY_STEP) / 2.0 && $head eq $buffer} {
+        # Best shift and size, from the misses of each size at the present tap; a change must gain 1 ps
+        set size_misses [size_misses $buffer $pin $target]
+        set best [list $tap 0 [[$buffer getMaster] getName] [expr {abs($miss)}] $miss]
+        foreach shift $shifts {
+            lassign $shift net delayed offset
+            dict for {size size_miss} $size_misses {
+                set estimate [expr {$offset + $size_miss}]
+                if {abs($estimate) < [lindex $best 3] - 1.0} { set best [list $net $delayed $size [expr {abs($estimate)}] $estimate] }
+            }
+        }
+        lassign $best new_tap delayed new_size expected signed
+        puts [format "SRAM clock tap, round %d: %-56s off %+6.1f ps, %s %s to %s %s%s (%+.1f ps expected)" $round $sram \
+            $miss [$tap getName] [[$buffer getMaster] getName] [$new_tap getName] $new_size \
+            [expr {$delayed ? " behind a delay buffer" : ""}] $signed]
+        if {!$delayed && $new_tap eq $tap && $new_size eq [[$buffer getMaster] getName]} continue
+
+        if {$delayed} {
             set delay [odb::dbInst_create $tap_block $delay_master "sram_clkdly_$delays"]
             set delay_net [odb::dbNet_create $tap_block "sram_clkdly_net_$delays"]
             $delay_net setSigType CLOCK
@@ -184,14 +194,8 @@ for {set round 1} {$round <= $::env(SRAM_ECO_ROUNDS)} {incr round} {
             lappend changed $delay
             lappend touched $delay_net $new_tap
             set new_tap $delay_net
-            set delayed 1
             incr delays
         }
-        puts [format "SRAM clock tap, round %d: %-56s off %+6.1f ps, %s %s to %s %s%s (%+.1f ps expected)" $round $sram \
-            $miss [$tap getName] [[$buffer getMaster] getName] [$new_tap getName] $new_size \
-            [expr {$delayed ? " behind a delay buffer" : ""}] $signed]
-        if {$new_tap eq $tap && $new_size eq [[$buffer getMaster] getName]} continue
-
         $buffer setDoNotTouch 0
         if {$new_size ne [[$buffer getMaster] getName]} {
             $buffer swapMaster [[ord::get_db] findMaster $new_size]

@@ -86,9 +86,3 @@ reason = "write data bits above bit 21, which no writable register holds (OFFSET
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave starts an access at apb_psel and raises apb_pready no earlier than the access phase, which the APB protocol puts in the cycle after the setup phase, so apb_penable carries nothing that the slave needs"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "scan data reaches only the SI pins of the chains' first flops, which scan_en held at 0 deselects in functional mode"
