@@ -55,8 +55,10 @@ export ROOT_GATE_PITCH = 3
 
 # Clock tree
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 24
+# Buffers from BUFx8 up and clusters of 32 took 28 ps off the latest branch, once the core groups' payload
+# registers had gates of their own (run cts-3)
+export CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 32
 export CTS_MAX_SKEW = 40
 export CTS_TRUNK_LAYERS = M5-M7
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
@@ -75,7 +77,8 @@ export ECO_HOLD_MARGIN = 15
 
 # SRAM clock taps again on the routed tree, in the ECO (flow/sram_clock_eco.tcl)
 export SRAM_ECO_ROUNDS = 6
-export SRAM_ECO_REACH = 80
-export SRAM_TAP_WIRE_DELAY = 0.1
+export SRAM_ECO_REACH = 30
+export SRAM_TAP_WIRE_DELAY = 0.3
+export SRAM_ECO_BUFFERS = BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
 export SRAM_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export SRAM_DELAY_STEP = 15

@@ -34,6 +34,7 @@ remove_fillers
 
 # The timer takes an extraction only with -for_timing, or by way of a SPEF file
 extract_parasitics -for_timing -ext_model_file $rules
+set tap_moves 1
 source [file join [file dirname [info script]] sram_clock_eco.tcl]
 
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
@@ -42,6 +43,7 @@ repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MAR
 # The repair moves the SRAM clock pins by a few ps, so they are tuned once more and the repair runs again
 # on what that changed
 extract_parasitics -for_timing -ext_model_file $rules
+set tap_moves 0
 source [file join [file dirname [info script]] sram_clock_eco.tcl]
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]

@@ -86,7 +86,7 @@ proc size_misses {buffer pin target} {
     set held [$buffer isDoNotTouch]
     $buffer setDoNotTouch 0
     set misses {}
-    foreach size $::env(SRAM_CLOCK_BUFFERS) {
+    foreach size $::env(SRAM_ECO_BUFFERS) {
         $buffer swapMaster [[ord::get_db] findMaster $size]
         dict set misses $size [expr {[eco_arrival $pin] - $target}]
     }
@@ -122,9 +122,9 @@ foreach sram $srams {
 }
 
 set delays [llength [get_cells -quiet sram_clkdly_*]]
-# Tap moves are made in the first round only, since a far tap's wire and the load it adds to its net are
-# hard to foresee. Later rounds resize the buffer or add a delay buffer ahead of it, which are measured
-# in place.
+# Tap moves are made in the first round of the first tuning only, since a far tap's wire and the load it
+# adds to its net are hard to foresee. Later rounds resize the buffer or add a delay buffer ahead of it,
+# which are measured in place.
 for {set round 1} {$round <= $::env(SRAM_ECO_ROUNDS)} {incr round} {
     set changed {}
     set touched {}
@@ -156,7 +156,7 @@ for {set round 1} {$round <= $::env(SRAM_ECO_ROUNDS)} {incr round} {
         # Shifts: the present tap, a delay buffer where there is none yet, and in the first round other taps
         set shifts [list [list $tap 0 0.0]]
         if {$head eq $buffer} { lappend shifts [list $tap 1 $::env(SRAM_DELAY_STEP)] }
-        if {$round == 1 && abs($miss) > 2 * $tap_tolerance} {
+        if {$tap_moves && $round == 1 && abs($miss) > 2 * $tap_tolerance} {
             foreach net [tree_nets [branch_root $tap]] {
                 if {$net eq $tap || [lsearch -exact $touched $net] >= 0} continue
                 set distance [net_distance $net $x $y]
