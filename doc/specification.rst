@@ -186,7 +186,10 @@ about 12,000 um2, so the core is about 283 um square.
 
 RTL freeze. The RTL is frozen with the commit that pins the outline in
 the flow's settings. From then on an RTL change needs a reason from a
-report, a review or a failing test, and is recorded with it in ``runs/``.
+report, a review or a failing test, and is recorded with it in ``runs/``. One such change came after the
+freeze: the idle-power check read 22.2% of full load on the first routed
+layout, and the core groups' payload registers were given load enables
+(``runs/idle_power.rst``).
 The frozen netlist has 12,269 um2 of cells, so at 53% the core is
 282.906 x 282.960 um (1,048 rows of 5,239 sites) and the die, with its
 5.4 um margin, 293.706 x 293.760 um, an aspect ratio of 1.0002.
@@ -211,7 +214,10 @@ One tree runs from the ``clk`` pin on the south edge to every ``clk`` flop
 and all 24 SRAM clock pins. Five clock gates sit at the root: one for each
 core group, one for the state engine and one for the tracker. The port
 registers, voter, ingress, mode control and registers block are on the
-free-running branch. The core-group gates open together in the cycle before
+free-running branch. Port registers that carry payload load only with their
+handshake or valid, so synthesis gives them clock gates too, and with no
+traffic the free-running branch clocks little more than the valids, the
+readies and the counters of the registers block. The core-group gates open together in the cycle before
 an inbound event is written and whenever a port register holds a valid
 beat, and a group's gate closes only after its offset plus the line latency
 with its FIFOs empty. Every root gate is open during reset and in shift.
@@ -221,7 +227,8 @@ Clock buffers and gates are LVT, and the trunks run on M5 to M7 with a
 non-default rule, because a 300 um trunk in RVT at SS alone takes most of
 the 350 ps insertion budget. The SRAM clock pins (25 fF each) get their own
 final buffers and are clocked 20 to 30 ps ahead of the registers that write
-them at every corner, so the SRAM's 50 ps input hold (63 ps with derate and
+them at every corner (set at the clock tree stage and tuned again in the
+ECO, on the routed tree), so the SRAM's 50 ps input hold (63 ps with derate and
 uncertainty) needs at most two hold buffers an input. Setup into the SRAMs
 has over 500 ps to spare. Skew is held to 80 ps and insertion to 350 ps at
 SS, per branch and per macro. ``pclk`` has a small tree of its own.

@@ -18,10 +18,20 @@ cts-1     91,807   later        clock tree  --        0.0       --          --  
 route-1   --       later        detailed    --        --        --          0         18   47,103      scan_chains_by_branch, sram_stack_gap
 final-1   96,448   dc3b63b      ECO, GDS    23.0      0.0       6.1 (FF)    0         0    46,641      sram_stack_gap, signoff_full
 place-5   72,609   ecfdb80      placement   39.6      0.0       20.8        --        --   45,612      --
-final-2   103,167  5ebbb51      ECO, GDS    23.4      0.0       15.7 (FF)   0         0    47,186      hold_closure
+final-2   103,167  5ebbb51      ECO, GDS    23.4      0.0       15.7 (FF)   0         0    47,186      hold_closure, idle_power
+place-6   72,845   3393077      placement   -59.7     -59.7     20.5        --        --   45,590      --
+final-3a  --       3393077      ECO, GDS    21.5      0.0       15.2 (FF)   0         0    --          idle_power, sram_clock_lead
+cts-3     --       3393077      clock tree  29.6      0.0       5.3 (FF)    --        --   46,278      idle_power
+final-3   100,804  3393077      ECO, GDS    22.0      0.0       15.5 (FF)   0         0    47,062      idle_power, sram_clock_lead, signoff_final3
 ========  =======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
 
 Cells from cts-1 on count every instance but taps and fillers, hold and clock buffers included, so they are
 not comparable with the synthesized counts above them. The slacks that cts-1 and route-1 printed are left
 out because the flow's summary then read only the first path group (see ``scan_chains_by_branch``). final-1
 has its setup WNS at the slow corner and its hold WNS at the fast one, both from the final reports. The equivalence runs are described in ``equivalence_two_steps.rst``.
+
+place-6 misses by 59.7 ps on one output, ``b_arready`` from core B's port register, on ideal clocks; the
+tree stage met it (+19.2 ps), as it meets every path of cts-3. final-3a is the first layout of the RTL with
+load enables on the payload registers, with the old tree settings; cts-3 and final-3 have buffers from
+BUFx8 up and clusters of 32 (commit 027f674). final-3's slacks are the flow's own, from its final reports.
+
