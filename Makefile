@@ -202,6 +202,27 @@ idle-power-fails:
 
 .PHONY: idle-power idle-power-fails
 
+# Hand-off views for chip integration: the abstract and a timing model a corner from the final layout, with
+# copies of the GDS, netlist, parasitics and constraints. Each corner has a session of its own.
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_WORK_DIR = $(BUILD_DIR)/views_work
+VIEW_CORNERS = ss tt ff
+VIEW_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v $(DESIGN_NAME).spef $(DESIGN_NAME).sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib)
+views: $(FINAL_GDS) $(FINAL_DB) $(FINAL_NETLIST) flow/views.tcl
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK_DIR) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS_WORK_DIR)/views_$$corner.log; \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEWS_WORK_DIR=$(CURDIR)/$(VIEWS_WORK_DIR) \
+	    $(RUN_LAYOUT) -log $$log flow/views.tcl > /dev/null || { tail -30 $$log; exit 1; }; \
+	  $(call check_layout_log,$$log) || exit 1; \
+	  grep -E '^worst slack' $$log | sed "s/^/$$corner: /"; done
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DIR)/$(DESIGN_NAME).spef $(FINAL_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)
+	for view in $(VIEW_FILES); do test -s $(VIEWS_DIR)/$$view || { echo "view $$view is missing or empty"; exit 1; }; done
+	ls -l $(VIEWS_DIR)
+
+.PHONY: views
+
 # Own checks on the final layout: clock latency per branch and SRAM, scan flush, cell mix
 ARRIVALS = $(FINAL_DIR)/clock_arrivals.tsv
 clock-latency: $(FINAL_DB)
@@ -243,7 +264,7 @@ own-checks-fail: $(FINAL_NETLIST) idle-power-fails
 
 # The whole sign-off run on the routed hub, then the own checks. One run at a time: it takes about 36 GB.
 SIGNOFF_OUT = build/signoff_full
-signoff: $(FINAL_GDS) $(FINAL_DB)
+signoff: $(FINAL_GDS) $(FINAL_DB) views
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD_DIR)/signoff.log; echo "signoff exit $$status"
 	$(MAKE) own-checks own-checks-fail
