@@ -76,7 +76,11 @@
       "+test=wake",
       "+test=table_full",
       "+test=handover",
-      "+test=resync_refill"
+      "+test=resync_refill",
+      "+test=timeouts",
+      "+test=apb_resets",
+      "+test=resync_uneven",
+      "+test=reorder"
     ]
   },
   "spec": "doc/specification.rst",
