@@ -80,7 +80,8 @@
       "+test=timeouts",
       "+test=apb_resets",
       "+test=resync_uneven",
-      "+test=reorder"
+      "+test=reorder",
+      "+test=resync_recopy"
     ]
   },
   "spec": "doc/specification.rst",
