@@ -6,11 +6,12 @@ models run one program from one seed (``+seed=N``, default 1) and react only
 to what they see at their own port, so the three cores send the same
 streams shifted by their offsets. An interconnect model answers reads and
 writes from a memory after random latencies, sends snoops, can make a read's
-data wait until this cluster has answered a snoop, stalls every m_ ready for
-one to ten cycles, and checks AXI and ACE at the m_ port. An APB master
-reads and writes the registers. A fault injector can flip a bit in, drop or
-add a beat on any channel of any core, hold a core's inbound ready low, or
-corrupt a state-port read.
+data wait until this cluster has answered a snoop, can return B responses
+out of order across IDs, stalls every m_ ready for one to ten cycles, and
+checks AXI and ACE at the m_ port. An APB master reads and writes the
+registers. A fault injector can flip a bit in, drop or add a beat on any
+channel of any core, hold a core's inbound ready low, or corrupt a
+state-port read.
 
 Two checks watch every resync from the ports. The dropped core alone must
 see ``x_core_rst_n`` low, for exactly ``LINE_LATENCY`` + ``MAX_OFFSET`` + 2
@@ -77,6 +78,28 @@ run                 seconds what it does and checks
 ``resync_refill``   0.18    A resync with 16 reads outstanding at the halt request. The newest
                             read's data, and with it all read data, waits for a snoop sent 60
                             cycles after the halt, which the hub must take while it drains.
+``timeouts``        0.16    A window of 512 cycles. One write and then 20 reads are lost, each
+                            100 cycles after the last, so that no two expire in the same tick.
+                            All 21 timeouts must be in the log at once, in order of loss, each
+                            with its channel and lost ID, and the reads' cycles must be spaced
+                            as their losses within one tick (64 cycles).
+``apb_resets``      0.03    A ``rst_n`` pulse of 6.5 ns between two ``pclk`` edges while a read
+                            waits: the request must end with ``apb_pslverr`` and data 0 no
+                            sooner than 128 cycles after the pulse. Then the same pulse and a
+                            ``presetn`` that cancels the waiting request, after which an ID read
+                            must return the ID.
+``resync_uneven``   0.24    Two resyncs whose voting cores answer state reads 0 and 5 and then
+                            7 and 1 cycles late, so that the state engine's queue lines up
+                            answers with the higher core and then the lower core slower.
+``reorder``         0.15    B responses out of order across IDs, read and write latencies up to
+                            150 cycles, stalls, and snoops with data. Every write is a single
+                            beat, and ``m_awready`` is held low for 400 cycles until more than 16
+                            AWs wait. After the drain no table entry may time out (window 1,024).
+``resync_recopy``   0.08    A resync at offsets 0/1/2, so that a snoop is answered within about
+                            30 cycles. While the tag beat of set 70 is read, snoops go to set 20
+                            and set 120. The writes to the dropped core's state port must copy
+                            set 20 again in the final pass and must not copy set 120 again,
+                            whose snoop was answered before its tag beat was read.
 =================== ======= ===================================================================
 
 Protocol models
@@ -86,17 +109,12 @@ The Murphi models are described in the models page. Each counterexample
 found while they were written has a run above: the credit counter across a
 lead handover (``handover``), snoops held off while reads are outstanding
 (``table_full``, ``resync_refill``), a core halting with a write open
-(``resync_refill``) and the re-copy marking (``resync_snoops``).
+(``resync_refill``) and the re-copy marking (``resync_snoops``,
+``resync_recopy``).
 
 Known weaknesses
 ----------------
 
-* The re-copy of a set whose snoop was accepted after its tag beat was read
-  is not reached by a run that fails without it. The restored core also
-  sees and applies the snoop, so with this core model the missing re-copy
-  corrects itself. The pipeline model covers the rule.
-* The two voting cores always answer state reads with the same latency, so
-  the state engine's queue that lines up unequal answers is not exercised.
 * The bench cannot see the hub's grant counters. It checks instead that the
   beats taken from a voting core minus the beats at the m_ port never
   exceed 52 (48 grants, three skid entries and the output register).
@@ -105,15 +123,37 @@ Known weaknesses
   is checked strictly. A CD burst cut by a quiesce may carry a beat voted
   in the cycle after the disagreement before its zeros, so the bench checks
   that the cut burst ends in zeros, not which beat is first zero.
-* The mutant draw with ``--seed 2`` leaves 11 survivors of 30 in the
-  whole design (the bar is 26 caught) and 5 of 20 in the control logic.
-  Several need traffic that the interconnect model never makes, such as
-  responses out of order across IDs. The default draw passes both bars.
+* The mutant draw with ``--seed 2`` catches 23 of 30 in the whole design
+  (the bar is 26) and 16 of 20 in the control logic (the bar is 14). Before
+  ``timeouts``, ``apb_resets``, ``reorder`` and ``resync_recopy`` were added
+  it caught 19 and 15. They catch the log SRAM's address, the B response
+  matched to a table entry by ID, the error answer to a request left by a
+  short ``clk`` reset, the ``presetn`` synchronizer and the count of tag
+  beats read. The default draw catches 28 of 30 and 16 of 20. Its
+  survivors are the log's arbitration (below), the AR skew FIFO's prefetch
+  plan of cores B and C, the tracker's clock request on ``cr_issued``, bit 13
+  of a flag counter and bit 26 of the cycle counter.
+* Of the seven survivors of the whole design, we believe four cannot be
+  reached with these models. The age order of two table entries matters
+  only for two open transactions with one ID, which the core model never
+  issues. Bit 4 of the AW grant counter lets the hub over-grant, which shows
+  only when more than 48 AWs wait, and a core has at most 32 writes open.
+  The tracker's clock gate fed with the inverted clock behaves the same in a
+  simulation without delays. The CR skid's ``beat_maybe`` stuck at 1 only
+  reloads ``m_cr`` with its own last beat while the channel is idle. The
+  other three, in core A's CD and CR skew FIFOs and in the state engine's
+  ring tail, are not reached by any run we found.
+* The control logic survivors are ``just_dropped`` updated during a
+  quiesce, the prefetch plans of core B's W and AW skew FIFOs and
+  ``rw_free_two`` with entry 20 never free, which only delays an allocation
+  by a cycle.
+* ``resync_recopy`` checks at the dropped core's state port that a set
+  snooped after its tag beat was read is copied again, but no mutant has
+  yet shown that half of the run failing. The restored core also applies
+  the snoop, so without that check a missing re-copy corrects itself.
 * The log's arbitration between a waiting state mismatch and a younger
   event of another kind is not reached by any run. It needs three events
   within two cycles in a resync.
-* The AR skew FIFO's prefetch plan of a leading core is not checked by a run
-  that fails without it (two mutants of the sign-off draw survive there).
 * The flag and cycle counters are not run long enough to reach their high
   bits.
 
