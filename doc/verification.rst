@@ -99,7 +99,10 @@ run                 seconds what it does and checks
                             30 cycles. While the tag beat of set 70 is read, snoops go to set 20
                             and set 120. The writes to the dropped core's state port must copy
                             set 20 again in the final pass and must not copy set 120 again,
-                            whose snoop was answered before its tag beat was read.
+                            whose snoop was answered before its tag beat was read. The restored
+                            core also applies the snoop, so only this check sees a missing
+                            re-copy. A copy of the state engine without that marking, built by
+                            hand, fails on set 20 while the states still agree at the release.
 =================== ======= ===================================================================
 
 Protocol models
@@ -147,10 +150,6 @@ Known weaknesses
   quiesce, the prefetch plans of core B's W and AW skew FIFOs and
   ``rw_free_two`` with entry 20 never free, which only delays an allocation
   by a cycle.
-* ``resync_recopy`` checks at the dropped core's state port that a set
-  snooped after its tag beat was read is copied again, but no mutant has
-  yet shown that half of the run failing. The restored core also applies
-  the snoop, so without that check a missing re-copy corrects itself.
 * The log's arbitration between a waiting state mismatch and a younger
   event of another kind is not reached by any run. It needs three events
   within two cycles in a resync.
