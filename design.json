@@ -76,12 +76,7 @@
       "+test=wake",
       "+test=table_full",
       "+test=handover",
-      "+test=resync_refill",
-      "+test=timeouts",
-      "+test=apb_resets",
-      "+test=resync_uneven",
-      "+test=reorder",
-      "+test=resync_recopy"
+      "+test=resync_refill"
     ]
   },
   "spec": "doc/specification.rst",

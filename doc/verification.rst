@@ -30,8 +30,13 @@ run that hangs with ``BENCH FAIL``.
 Runs
 ----
 
-Each run is one entry of ``design.json``'s bench. The times are Verilator's
-wall time on the development machine, after the build.
+The first twelve runs are the entries of ``design.json``'s bench, which
+sign-off also runs on the synthesized and final netlists and takes the
+workload's activity from. The sign-off command allows a bench twelve runs,
+so the last five (``timeouts`` to ``resync_recopy``) are an extra bench of
+the same top in ``signoff/tmr_hub.toml``, which the mutant and coverage
+checks count but gate-level simulation and a release do not. The times are
+Verilator's wall time on the development machine, after the build.
 
 =================== ======= ===================================================================
 run                 seconds what it does and checks

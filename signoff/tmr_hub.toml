@@ -86,3 +86,11 @@ reason = "write data bits above bit 21, which no writable register holds (OFFSET
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave starts an access at apb_psel and raises apb_pready no earlier than the access phase, which the APB protocol puts in the cycle after the setup phase, so apb_penable carries nothing that the slave needs"
+
+# Runs beyond the bench's twelve, which the mutant and coverage checks count; the bench with its twelve
+# runs is what gate-level simulation, power and a release count
+[[extra_bench]]
+top = "tmr_hub_tb"
+files = ["tb/hub_tb_pkg.sv", "model/hub_ref_model.sv", "tb/hub_core_model.sv", "tb/hub_fault_injector.sv", "tb/hub_fabric_model.sv", "tb/hub_apb_master.sv", "tb/tmr_hub_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=timeouts", "+test=apb_resets", "+test=resync_uneven", "+test=reorder", "+test=resync_recopy"]
