@@ -21,32 +21,36 @@ ports, registers and integration rules in
 
 ## Targets and results
 
-The block is **not signed off**: the whole sign-off run on the routed hub
-has open items, listed in `signoff/pending`. Figures name the run that
-made them; runs are described in `runs/`.
+The block is **not signed off**. The whole sign-off run on the routed hub
+(final-3, RTL of 3393077, flow of 027f674) has passed every check it has
+printed so far, timing in both modes at every corner among them; its
+constraint audit, clock, LVS, routing, drop and record checks had not
+printed when this was written. Open items stand in `signoff/pending` with
+their figures. Figures name the run that made them; runs are described in
+`runs/`, and `runs/signoff_final3.rst` has the verdicts and worst paths.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 889 ps | setup met in both modes at SS, TT and FF; flow WNS +23.0 ps | whole sign-off run on final-1 (RTL of dc3b63b) |
-| hold at SS and FF, both modes | 0 ps | func: -1.2 ps at FF on 5 ends; shift: -107 ps (clk-pclk crossings timed as one clock); both since addressed in the constraints and the ECO, not yet re-timed by sign-off | whole sign-off run on final-1 |
-| placed WNS at SS, func (trial netlist) | -45 ps or better | +39.6 ps, TNS 0 (ideal clocks, scan flops, gates, 5% OCV, 27 ps) | place-5 (CI flow, commit ecfdb80) |
-| clock skew at SS | 80 ps | 63.9 ps (worst branch, core C's gate) | final-1, `make clock-latency` |
-| insertion delay at SS | 350 ps | 334.4 ps | final-1 |
-| SRAM clock pins ahead of their writers | 20 to 30 ps | 12.2 to 34.2 ps; 10 of 24 outside | final-1 |
-| hold buffers | under 10% of cell area | 6.13% | final-1, `make cell-mix` |
-| SLVT cells | at most 25% | 0% | final-1 |
-| standard-cell idle power | at most 15% of full load | not measured yet | |
-| static IR drop per rail | 2.5% | not measured yet | |
-| DRC and LVS | clean | DRC passes (markers only in rules that stock blocks break), LVS passes | whole sign-off run on final-1 |
-| write beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, commit 4cacb71 |
+| clock, SS 0.63 V 100 C | 889 ps | setup met in both modes at SS, TT and FF; worst +23.0 ps (func, SS) | sign-off on final-3 |
+| hold, both modes, every corner | 0 ps | met; worst +13.6 ps (func, FF, into an SRAM write-data pin) | sign-off on final-3 |
+| clock skew at SS | 80 ps | 57.3 ps (whole tree, set by core B's gated branch) | final-3, `make clock-latency` |
+| insertion delay at SS | 350 ps | 331.1 ps | final-3, `make clock-latency` |
+| SRAM clock pins ahead of their writers | 20 to 30 ps | 5 of 24 outside, 16.6 to 32.2 ps | final-3, `make clock-latency` |
+| hold buffers | under 10% of cell area | 7.61% | final-3, `make cell-mix` |
+| SLVT cells | at most 25% | 0% | final-3, `make cell-mix` |
+| standard-cell idle power | at most 15% of full load | 12.5% (5.24 mW idle, 41.75 mW full load at TT) | final-3, `make idle-power` |
+| total power with SRAMs | (estimate) | 125.8 mW full load, 89.2 mW idle, with the SRAMs at the stated 4 mW and 2 mW | final-3, `make idle-power` |
+| static IR drop per rail | 2.5% | not printed yet (power check passed) | sign-off on final-3 |
+| DRC and LVS | clean | DRC passes (markers only in rules that stock blocks break); LVS not printed yet, passed on final-1 | sign-off on final-3 |
+| write beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, sign-off on final-3 |
 | read beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload` |
 | vote latency | at most 5 cycles | 4 | bench `test=workload` |
 | resynchronization | at most 2,500 cycles | 2,422 | bench `test=resync` |
-| cells | planned 50,000, at most 100,000 | 72,609 (24,795 flops, 24 SRAMs, 1,346 clock gates) | synthesis in CI, commit ecfdb80 |
-| starting utilization | 53% | 53.0% at the floorplan, 57% placed, 58.2% routed | place-5, final-1 |
-| outline, fixed at RTL freeze | near square, at most 1:1.2 | core 282.906 x 282.960 um, die 293.706 x 293.760 um (final-1 had 293.5 x 294.0) | floorplan of the frozen netlist |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (default draw) | CI, commit 5ebbb51 |
-| coverage | 90% of lines and branches | 97.0% of lines, 97.2% of branches | CI, commit 4cacb71 |
+| cells | planned 50,000, at most 100,000 | 72,845 at synthesis (24,795 flops, 24 SRAMs, 1,541 clock gates); 100,804 instances routed, taps and fillers aside | synthesis of 3393077; final-3 |
+| starting utilization | 53% | 53.0% at the floorplan, 57% placed, 58.8% routed | place-6, final-3 |
+| outline, fixed at RTL freeze | near square, at most 1:1.2 | core 282.906 x 282.960 um, die 293.706 x 293.760 um | floorplan of the frozen netlist |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (default draw); with `--seed 2` 23 of 30 (a miss) and 16 of 20 | sign-off, commit 5ddddcf |
+| coverage | 90% of lines and branches | 99.1% of lines, 99.1% of branches (97.1% and 97.3% by the twelve bench runs alone) | sign-off, commit 5ddddcf |
 
 `TRACKER_ENTRIES` is 24: at 16 or 20 entries the vote latency reaches 27
 and 11 cycles (`runs/tracker_entries.rst`), so the table stays at 24 though
@@ -56,22 +60,23 @@ a smaller one would bring the cell count nearer 50,000.
 
 Closed: the specification and interface, both Murphi models with no open
 counterexample (`make model`, about two minutes), the full RTL with all 24
-SRAMs, the testbench with twelve passing runs, the mutant bars, the
-constraints by mode, coverage in CI, the flow through placement with its CI checks
-(equivalence of synthesis with the RTL and of placement with synthesis,
-the floorplan and scan check, the sign-off command's early checks), scan
-stitching, the clock tree, routing, the ECO stage and a GDS.
+SRAMs, the testbench with twelve runs and an extra bench of five more, the
+constraints by mode, scan with 16 chains and a flush simulation of the routed
+netlist, the clock tree, routing, the ECO stage, the GDS and the hand-off
+views (`make views`), and the project's own checks listed below.
 
-Open, with figures in `signoff/pending`: hold in shift mode between the two
-clock domains and 1.2 ps of functional hold at FF (fixes made, sign-off
-timing of a new layout still to come); the SRAM clock lead; gate-level
-simulation, power and IR drop, which the first whole run could not reach;
-the checks that run did not finish (clocks, sdc, constrained, exceptions,
-routing); the scan flush simulation; and idle power.
+Open, with figures in `signoff/pending`: the checks that the whole run on
+final-3 had not printed (clocks, sdc, constrained, exceptions, LVS, routing,
+drop, goals and its record in `runs/signoff.csv`); 5 of 24 SRAM clock pins
+outside the 20-30 ps lead; and the mutant draw with `--seed 2`, which
+catches 23 of 30 against 26. Weaknesses of the bench are listed in
+[doc/verification.rst](doc/verification.rst).
 
 The RTL is frozen, and the outline with it: core 282.906 x 282.960 um, die
 293.706 x 293.760 um (`flow/config.mk`). Later RTL changes need a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. One has been made since: the
+core groups' payload registers load only with their handshake or valid,
+because the idle-power check read 22.2% of full load (`runs/idle_power.rst`).
 
 ## Test command
 
@@ -80,11 +85,21 @@ CI runs `.ci/run`, which calls
     make ci
 
 This runs the sign-off command on the lock, design.json, every testbench run,
-the mutants and coverage, then the flow through placement with its checks:
-equivalence of the synthesized netlist with the RTL, the floorplan and scan
-check, and the sign-off command's early checks on the placed layout.
-`make model` runs the two Murphi models (outside CI), and `make signoff`
-rebuilds the layout and runs the whole sign-off.
+the mutants and coverage; the four-state reset check on the RTL and the
+synthesized netlist (`make xcheck`, `xcheck-gates`) with its bad runs
+(`xcheck-fails`); the idle-power check's bad inputs; and the flow through
+placement with its checks: equivalence of the synthesized netlist with the
+RTL and of the placed one with the synthesized, the floorplan and scan check
+with its bad layout, and the sign-off command's early checks on the placed
+layout.
+
+`make signoff` rebuilds the layout to GDS, writes the hand-off views, runs
+the whole sign-off and then the project's own checks on the final layout:
+`make own-checks` (clock latency per branch and SRAM, the scan flush, the
+cell mix of hold buffers, SLVT cells and utilization, and idle power) and
+`make own-checks-fail`, in which each of them refuses a bad input. A whole
+sign-off run takes about two and a half hours and up to 36 GB here.
+`make model` runs the two Murphi models (outside CI).
 
 ## Tools
 
@@ -100,12 +115,13 @@ and rumur (Debian package `rumur`, for `make model`).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of the hub, one module per file |
-| `tb/` | testbench, core and interconnect models, SRAM models, known misses (`tb/pending`) |
+| `tb/` | testbench, core and interconnect models, SRAM models, four-state reset bench |
 | `model/` | reference model of the hub's function, Murphi models |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts and settings |
-| `tools/` | everything that names the synthesis, layout and equivalence tools |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
+| `tests/cases/` | bad inputs that each own check must refuse |
 | `signoff/` | sign-off configuration, the specification's limits, open items (`signoff/pending`) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, microarchitecture, design review, models |
