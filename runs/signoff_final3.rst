@@ -98,6 +98,11 @@ excerpt of its report:
     FAIL g_core\[2\].u_group.u_cd_fifo.g_wide.u_ram.u_macro/clk: arrival 286.5 ps, lead 19.6 ps
     FAIL u_state_engine.g_stage\[3\].u_bank.u_macro/clk: arrival 279.3 ps, lead 32.2 ps
 
+The bench files changed while the run went on (five runs of an extra bench, commit 5ddddcf; the twelve
+runs of the bench give the same output as before). ``signoff run --only gatesim`` on final-3 with those
+files passed 24 of 24 items in 577 s, and the function checks (``--only lock,design,bench,mutants,coverage``)
+passed with coverage of 99.1% of lines and branches and 28 of 30 and 16 of 20 mutants.
+
 The whole run on final-2 before it (from 19:44) passed size, design, bench, placement, coverage, equiv, rtl,
 mutants and gatesim, found that the ``scan_in`` crossing entry matched nothing (since taken out), and was
 stopped in its DRC step once final-3 was built, because final-2's idle power had failed.
