@@ -33,9 +33,12 @@ run printed them:
     PASS  slack        36 of 36 items passed, 6007 s
     PASS  power        4 of 4 items passed, 6713 s
 
-When this record was written (23:30) the run was in its constraint audit of shift mode, at about half of
-the 3,610 ports after 45 minutes on one thread, and had not printed clocks, sdc, constrained, exceptions,
-lvs, routing, ir, goals or record. Those stay open in ``signoff/pending`` until it does. Every check that
+The run was then in its constraint audit, one openroad session on one thread that visits every port. For
+shift mode alone the audit took 80 minutes for its first pass over the 3,610 ports and was half through
+its second at 00:30, when the run was stopped so that the work could land; the functional mode's audit
+had not begun. Clocks, sdc, constrained, exceptions, lvs, routing, ir, goals and record were never printed,
+and ``runs/signoff.csv`` was not written. They stay open in ``signoff/pending``. A next run can take
+``--only clocks,sdc,constrained,exceptions`` on its own beside the rest. Every check that
 it had printed passed: both modes at SS, TT and FF with extracted parasitics and 5% derates, the
 electrical limits, DRC beyond the stock blocks' rules, the grid, the macros, equivalence of the final
 netlist with the synthesized one and with the RTL, the crossings, and the bench on the RTL and on both

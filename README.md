@@ -22,10 +22,10 @@ ports, registers and integration rules in
 ## Targets and results
 
 The block is **not signed off**. The whole sign-off run on the routed hub
-(final-3, RTL of 3393077, flow of 027f674) has passed every check it has
-printed so far, timing in both modes at every corner among them; its
-constraint audit, clock, LVS, routing, drop and record checks had not
-printed when this was written. Open items stand in `signoff/pending` with
+(final-3, RTL of 3393077, flow of 027f674) passed every check that it
+printed, timing in both modes at every corner among them. It was stopped
+after three hours and forty minutes in its constraint audit, so its clock,
+constraint, LVS, routing, drop and record checks were not printed. Open items stand in `signoff/pending` with
 their figures. Figures name the run that made them; runs are described in
 `runs/`, and `runs/signoff_final3.rst` has the verdicts and worst paths.
 
@@ -40,8 +40,8 @@ their figures. Figures name the run that made them; runs are described in
 | SLVT cells | at most 25% | 0% | final-3, `make cell-mix` |
 | standard-cell idle power | at most 15% of full load | 12.5% (5.24 mW idle, 41.75 mW full load at TT) | final-3, `make idle-power` |
 | total power with SRAMs | (estimate) | 125.8 mW full load, 89.2 mW idle, with the SRAMs at the stated 4 mW and 2 mW | final-3, `make idle-power` |
-| static IR drop per rail | 2.5% | not printed yet (power check passed) | sign-off on final-3 |
-| DRC and LVS | clean | DRC passes (markers only in rules that stock blocks break); LVS not printed yet, passed on final-1 | sign-off on final-3 |
+| static IR drop per rail | 2.5% | not printed (power check passed) | sign-off on final-3 |
+| DRC and LVS | clean | DRC passes (markers only in rules that stock blocks break); LVS not printed, passed on final-1 | sign-off on final-3 |
 | write beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, sign-off on final-3 |
 | read beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload` |
 | vote latency | at most 5 cycles | 4 | bench `test=workload` |
@@ -66,7 +66,7 @@ netlist, the clock tree, routing, the ECO stage, the GDS and the hand-off
 views (`make views`), and the project's own checks listed below.
 
 Open, with figures in `signoff/pending`: the checks that the whole run on
-final-3 had not printed (clocks, sdc, constrained, exceptions, LVS, routing,
+final-3 did not print (clocks, sdc, constrained, exceptions, LVS, routing,
 drop, goals and its record in `runs/signoff.csv`); 5 of 24 SRAM clock pins
 outside the 20-30 ps lead; and the mutant draw with `--seed 2`, which
 catches 23 of 30 against 26. Weaknesses of the bench are listed in
