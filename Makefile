@@ -116,6 +116,7 @@ $(FINAL_DEF) $(FINAL_DB) $(FINAL_NETLIST) &: $(FINAL_INPUTS)
 	mkdir -p $(FINAL_DIR)
 	$(RUN_LAYOUT) -log $(FINAL_DIR)/eco.log flow/eco.tcl > /dev/null || (tail -30 $(FINAL_DIR)/eco.log; exit 1)
 	$(call check_layout_log,$(FINAL_DIR)/eco.log)
+	test ! -s $(FINAL_DIR)/drc.rpt || (echo 'router violations left in $(FINAL_DIR)/drc.rpt'; head -20 $(FINAL_DIR)/drc.rpt; exit 1)
 	python3 flow/path_summary.py $(FINAL_DIR)/setup.rpt --count 40 > $(FINAL_DIR)/worst_paths.rpt
 	grep -E '^(worst slack|tns)' $(FINAL_DIR)/eco.log
 

@@ -71,6 +71,12 @@ export HOLD_BUFFER_PERCENT = 20
 
 # Routing
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
+# After the ECO the rows are filled with decap cells, largest first, and half-site fillers close the last gaps.
+# Routing keeps the half-site fillers only, because decap cells ahead of detailed routing left a cut spacing
+# violation on V5 that rerouting did not clear (run final-4a).
+export ECO_FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
+                        FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                        DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export DETAILED_ROUTE_ITERATIONS = 64
 export ECO_ROUNDS = 3
 export ECO_HOLD_MARGIN = 15

@@ -47,7 +47,7 @@ set tap_moves 0
 source [file join [file dirname [info script]] sram_clock_eco.tcl]
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]
-filler_placement $::env(FILL_CELLS)
+filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies
@@ -58,7 +58,7 @@ check_antennas -report_file $report_dir/antenna.rpt
 # Views, the database and DEF before extraction
 write_db [stage_file final odb]
 write_def [stage_file final def]
-write_verilog -remove_cells [list $::env(TAP_CELL_NAME) {*}$::env(FILL_CELLS)] [stage_file final v]
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME) {*}$::env(ECO_FILL_CELLS)] [stage_file final v]
 write_sdc [stage_file final sdc]
 
 # Timing on extracted parasitics
