@@ -71,7 +71,9 @@ Interconnect port (``m_``)
 
 The m_ port carries the same channels in the other direction: the hub
 drives AW, AR, W, CR, CD, ``m_rack`` and ``m_wack``, and receives R, B and AC.
-The signal names are those of the core port with ``m_`` in front.
+The signal names are those of the core port with ``m_`` in front. Except
+in a cycle where the CR vote fails, ``m_crresp`` is loaded only with a
+beat, so it does not change while ``m_crvalid`` is 0, in reset too.
 
 APB slave
 ~~~~~~~~~

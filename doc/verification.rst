@@ -33,10 +33,10 @@ Runs
 The first twelve runs are the entries of ``design.json``'s bench, which
 sign-off also runs on the synthesized and final netlists and takes the
 workload's activity from. The sign-off command allows a bench twelve runs,
-so the last five (``timeouts`` to ``resync_recopy``) are an extra bench of
+so the last eleven (``timeouts`` to ``resync_tail``) are an extra bench of
 the same top in ``signoff/tmr_hub.toml``, which the mutant and coverage
 checks count but gate-level simulation and a release do not. The times are
-Verilator's wall time on the development machine, after the build.
+the simulator's wall time on the development machine, after the build.
 
 =================== ======= ===================================================================
 run                 seconds what it does and checks
@@ -108,6 +108,32 @@ run                 seconds what it does and checks
                             core also applies the snoop, so only this check sees a missing
                             re-copy. A copy of the state engine without that marking, built by
                             hand, fails on set 20 while the states still agree at the release.
+``shared_ids``      0.23    Reads and writes share two IDs each (the core model's ``id_span``),
+                            so nearly every transaction is issued while an older one of its ID
+                            is open. B responses pass older ones of other IDs, and latencies
+                            reach 120 cycles. With a window of 1,024 no entry may time out,
+                            which one does if a response frees any but the oldest entry of its
+                            ID.
+``aw_backlog``      0.12    Single-beat writes on eight shared IDs, up to 64 open, and
+                            ``m_awready`` held low for 500 cycles. The AWs taken from core A and
+                            not yet at ``m_`` must reach 52 and never pass it.
+``short_window``    0.03    A window of 8 cycles, set while the cores are held in reset, so that
+                            the prescaler ticks every cycle. One read is lost, and
+                            ``sys_error`` must rise exactly 12 cycles after its ``m_arvalid``:
+                            one edge to take the entry, nine ticks, then the timeout and
+                            ``sys_error`` registers. Then TIMEOUTS and the log entry.
+``snoop_data``      0.25    Six bursts of twelve snoops to dirty lines while the program is
+                            stopped, so that every CD skew FIFO fills from empty and core A's
+                            beats pass through its prefetch registers and SRAM. All 288 CD
+                            beats must reach ``m_``.
+``quiesce_reset``   0.12    A quiesce after two faults, in which a snoop gets a CR error from
+                            the hub, then a cluster reset and traffic again. From the quiesce to
+                            the end, ``m_crresp`` must not change while ``m_crvalid`` is 0.
+``resync_tail``     0.27    Two resyncs whose final pass copies three and then five sets with
+                            four valid lines each. The last staged word then holds one beat,
+                            and it reaches the ring in front of the dropped core while the ring
+                            holds two beats. The dropped core must receive the main pass and
+                            exactly those sets, and the states must agree at the release.
 =================== ======= ===================================================================
 
 Protocol models
@@ -124,33 +150,51 @@ Known weaknesses
 ----------------
 
 * The bench cannot see the hub's grant counters. It checks instead that the
-  beats taken from a voting core minus the beats at the m_ port never
-  exceed 52 (48 grants, three skid entries and the output register).
+  beats taken from a voting core minus the beats at the ``m_`` port never
+  exceed 52 (48 grants, three skid entries and the output register), and
+  ``aw_backlog`` drives the AW channel to that bound.
 * After a quiescing flag the model accepts agreed beats of up to 64 later
   slots as optional; only the absence of AR and AW after the reset request
   is checked strictly. A CD burst cut by a quiesce may carry a beat voted
   in the cycle after the disagreement before its zeros, so the bench checks
   that the cut burst ends in zeros, not which beat is first zero.
-* The mutant draw with ``--seed 2`` catches 23 of 30 in the whole design
+* The mutant draw with ``--seed 2`` catches 28 of 30 in the whole design
   (the bar is 26) and 16 of 20 in the control logic (the bar is 14). Before
   ``timeouts``, ``apb_resets``, ``reorder`` and ``resync_recopy`` were added
   it caught 19 and 15. They catch the log SRAM's address, the B response
   matched to a table entry by ID, the error answer to a request left by a
   short ``clk`` reset, the ``presetn`` synchronizer and the count of tag
-  beats read. The default draw catches 28 of 30 and 16 of 20. Its
+  beats read. The six runs from ``shared_ids`` on raised it from 23 to 28.
+  The default draw still catches 28 of 30 and 16 of 20. Its
   survivors are the log's arbitration (below), the AR skew FIFO's prefetch
   plan of cores B and C, the tracker's clock request on ``cr_issued``, bit 13
   of a flag counter and bit 26 of the cycle counter.
-* Of the seven survivors of the whole design, we believe four cannot be
-  reached with these models. The age order of two table entries matters
-  only for two open transactions with one ID, which the core model never
-  issues. Bit 4 of the AW grant counter lets the hub over-grant, which shows
-  only when more than 48 AWs wait, and a core has at most 32 writes open.
-  The tracker's clock gate fed with the inverted clock behaves the same in a
-  simulation without delays. The CR skid's ``beat_maybe`` stuck at 1 only
-  reloads ``m_cr`` with its own last beat while the channel is idle. The
-  other three, in core A's CD and CR skew FIFOs and in the state engine's
-  ring tail, are not reached by any run we found.
+* The five survivors that the six runs catch are these. The age order of
+  table entries 1 and 7 held at "1 first" frees the younger of two
+  transactions with one ID, and ``shared_ids`` sees an entry time out. Bit 4 of
+  the AW grant counter held at 0 lets the hub grant more AWs than the skew
+  FIFO holds, and ``aw_backlog`` sees the 53rd. The tracker's root clock
+  gate fed with the inverted clock clocks the tracker half a cycle early,
+  so the rest of the hub sees its registers a cycle early and
+  ``short_window`` sees ``sys_error`` 11 cycles after ``m_arvalid`` instead
+  of 12. The CR skid's ``beat_maybe`` held at 1 loads the cores' last CR
+  into the ``m_`` CR register in the reset, over the quiesce's CR error, and
+  ``quiesce_reset`` sees ``m_crresp`` change with ``m_crvalid`` at 0. The
+  ring tail held wrong for a ring of two beats writes the lone last beat of
+  the final pass into a full slot, and ``resync_tail`` sees the last two
+  state beats of the dropped core differ at the release.
+* We believe the two remaining survivors of the whole design change no
+  port. Core A's CR skew FIFO with ``head_held`` held at 0 reloads its head
+  register from the flop array in every cycle the head waits, and the
+  array entry at ``head_seq`` holds that same beat until it is released.
+  In core A's CD skew FIFO the mutant is on the ``taking`` net of the plan
+  for a held head. After synthesis that net reaches only the test of
+  whether a fetched half at distance four is already in its prefetch
+  register. A word is read only for a half that the SRAM holds, and both
+  halves of a word are written together, so a half that is already there
+  is reloaded with its own data. The same change made to the RTL signal in
+  all three CD FIFOs, where it also reaches the read plan, makes
+  ``snoop_data`` fail on a zero CD beat at ``m_``.
 * The control logic survivors are ``just_dropped`` updated during a
   quiesce, the prefetch plans of core B's W and AW skew FIFOs and
   ``rw_free_two`` with entry 20 never free, which only delays an allocation

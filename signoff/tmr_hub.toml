@@ -93,4 +93,6 @@ reason = "the slave starts an access at apb_psel and raises apb_pready no earlie
 top = "tmr_hub_tb"
 files = ["tb/hub_tb_pkg.sv", "model/hub_ref_model.sv", "tb/hub_core_model.sv", "tb/hub_fault_injector.sv", "tb/hub_fabric_model.sv", "tb/hub_apb_master.sv", "tb/tmr_hub_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=timeouts", "+test=apb_resets", "+test=resync_uneven", "+test=reorder", "+test=resync_recopy"]
+plusargs = ["+test=timeouts", "+test=apb_resets", "+test=resync_uneven", "+test=reorder", "+test=resync_recopy",
+            "+test=shared_ids", "+test=aw_backlog", "+test=short_window", "+test=snoop_data", "+test=quiesce_reset",
+            "+test=resync_tail"]
