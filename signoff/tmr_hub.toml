@@ -10,19 +10,19 @@ gds = "build/flow/final/tmr_hub.gds"
 # Feed points at the SoC's bumps, one for each rail every 50 um, on the M9 straps of that rail
 [power]
 sources.VDD = [
-    ["M9", 10.0, 25.0], ["M9", 10.0, 75.0], ["M9", 10.0, 125.0], ["M9", 10.0, 175.0], ["M9", 10.0, 225.0], ["M9", 10.0, 275.0],
-    ["M9", 60.0, 25.0], ["M9", 60.0, 75.0], ["M9", 60.0, 125.0], ["M9", 60.0, 175.0], ["M9", 60.0, 225.0], ["M9", 60.0, 275.0],
-    ["M9", 110.0, 25.0], ["M9", 110.0, 75.0], ["M9", 110.0, 125.0], ["M9", 110.0, 175.0], ["M9", 110.0, 225.0], ["M9", 110.0, 275.0],
-    ["M9", 160.0, 25.0], ["M9", 160.0, 75.0], ["M9", 160.0, 125.0], ["M9", 160.0, 175.0], ["M9", 160.0, 225.0], ["M9", 160.0, 275.0],
-    ["M9", 210.0, 25.0], ["M9", 210.0, 75.0], ["M9", 210.0, 125.0], ["M9", 210.0, 175.0], ["M9", 210.0, 225.0], ["M9", 210.0, 275.0],
-    ["M9", 260.0, 25.0], ["M9", 260.0, 75.0], ["M9", 260.0, 125.0], ["M9", 260.0, 175.0], ["M9", 260.0, 225.0], ["M9", 260.0, 275.0],
+    ["M9", 10.2, 25.0], ["M9", 10.2, 75.0], ["M9", 10.2, 125.0], ["M9", 10.2, 175.0], ["M9", 10.2, 225.0], ["M9", 10.2, 275.0],
+    ["M9", 60.6, 25.0], ["M9", 60.6, 75.0], ["M9", 60.6, 125.0], ["M9", 60.6, 175.0], ["M9", 60.6, 225.0], ["M9", 60.6, 275.0],
+    ["M9", 111.0, 25.0], ["M9", 111.0, 75.0], ["M9", 111.0, 125.0], ["M9", 111.0, 175.0], ["M9", 111.0, 225.0], ["M9", 111.0, 275.0],
+    ["M9", 161.4, 25.0], ["M9", 161.4, 75.0], ["M9", 161.4, 125.0], ["M9", 161.4, 175.0], ["M9", 161.4, 225.0], ["M9", 161.4, 275.0],
+    ["M9", 211.8, 25.0], ["M9", 211.8, 75.0], ["M9", 211.8, 125.0], ["M9", 211.8, 175.0], ["M9", 211.8, 225.0], ["M9", 211.8, 275.0],
+    ["M9", 262.2, 25.0], ["M9", 262.2, 75.0], ["M9", 262.2, 125.0], ["M9", 262.2, 175.0], ["M9", 262.2, 225.0], ["M9", 262.2, 275.0],
 ]
 sources.VSS = [
-    ["M9", 32.4, 50.0], ["M9", 32.4, 100.0], ["M9", 32.4, 150.0], ["M9", 32.4, 200.0], ["M9", 32.4, 250.0], ["M9", 82.4, 50.0],
-    ["M9", 82.4, 100.0], ["M9", 82.4, 150.0], ["M9", 82.4, 200.0], ["M9", 82.4, 250.0], ["M9", 132.4, 50.0], ["M9", 132.4, 100.0],
-    ["M9", 132.4, 150.0], ["M9", 132.4, 200.0], ["M9", 132.4, 250.0], ["M9", 182.4, 50.0], ["M9", 182.4, 100.0], ["M9", 182.4, 150.0],
-    ["M9", 182.4, 200.0], ["M9", 182.4, 250.0], ["M9", 232.4, 50.0], ["M9", 232.4, 100.0], ["M9", 232.4, 150.0], ["M9", 232.4, 200.0],
-    ["M9", 232.4, 250.0], ["M9", 282.4, 50.0], ["M9", 282.4, 100.0], ["M9", 282.4, 150.0], ["M9", 282.4, 200.0], ["M9", 282.4, 250.0],
+    ["M9", 29.8, 50.0], ["M9", 29.8, 100.0], ["M9", 29.8, 150.0], ["M9", 29.8, 200.0], ["M9", 29.8, 250.0], ["M9", 80.2, 50.0],
+    ["M9", 80.2, 100.0], ["M9", 80.2, 150.0], ["M9", 80.2, 200.0], ["M9", 80.2, 250.0], ["M9", 130.6, 50.0], ["M9", 130.6, 100.0],
+    ["M9", 130.6, 150.0], ["M9", 130.6, 200.0], ["M9", 130.6, 250.0], ["M9", 181.0, 50.0], ["M9", 181.0, 100.0], ["M9", 181.0, 150.0],
+    ["M9", 181.0, 200.0], ["M9", 181.0, 250.0], ["M9", 231.4, 50.0], ["M9", 231.4, 100.0], ["M9", 231.4, 150.0], ["M9", 231.4, 200.0],
+    ["M9", 231.4, 250.0], ["M9", 281.8, 50.0], ["M9", 281.8, 100.0], ["M9", 281.8, 150.0], ["M9", 281.8, 200.0], ["M9", 281.8, 250.0],
 ]
 
 [[mode]]
