@@ -100,6 +100,22 @@ direction, the m_ and ``sys_`` ports 440 ps, and the APB port 5 ns of the
 10 ns ``pclk`` cycle. Budgets count from the mean clock arrival at the port
 registers. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 5 fF.
 
+Supply
+------
+
+The hub has one supply pair, ``VDD`` and ``VSS``, and no power domains.
+Its supply pins in the abstract (``make views``) are the straps of the
+top mesh: upright M9 straps 1.8 um wide with a VDD and a VSS strap in
+every 5.6 um, and M8 straps of the same width and pitch across them. The
+SoC feeds each rail from its bumps, one bump a rail every 50 um: VDD at
+x = 10 + 50i um and y = 25 + 50j um, VSS at x = 32.4 + 50i um and
+y = 50 + 50j um from the die's lower left corner, each taken on the
+nearest M9 strap of its rail, at most 2.6 um from the bump's centre
+(``[power]`` in the sign-off configuration). The static drop
+of at most 2.5% a rail is judged with those points as ideal supplies, at
+164 mW with the SRAMs at their stated 4 mW (64x256) and 2 mW (the others).
+A different bump map needs the drop judged again.
+
 What the cores see
 ------------------
 

@@ -240,7 +240,11 @@ Rails follow the rows on M1 and M2, M5 straps cover the SRAMs' M4 supply
 pins, M6 and M7 straps stay sparse for routing, and M8 and M9 form the top
 mesh. The block is fed at the SoC's bump sites, one each rail every 50 um.
 Static drop is held to 2.5% per rail with 4 mW per 64x256 SRAM and 2 mW per
-smaller one.
+smaller one. Since the first drop analysis (8.7% with M8 and M9 straps of
+1.6 um every 25 um), the mesh has straps of 1.8 um every 5.6 um on both
+layers, and the two log SRAMs, furthest from a ground bump, have M7 straps
+every 2.7 um over them; the supply pins are given in the interface's
+Supply section.
 
 Sixteen scan chains are stitched by location after placement, with the
 ``pclk`` flops on chains of their own and no chain ending on a
