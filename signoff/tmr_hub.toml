@@ -1,6 +1,9 @@
 include = "signoff/tmr_hub.limits.toml"
 design = "design.json"
-patience = 2
+# The constraint audit visits each of the 3,610 ports twice on one thread per mode. On final-5 it was
+# stopped by its time-out of 120 minutes (patience 2) with about 60% of its second pass done, so every
+# time-out is given three times as long again (runs/signoff_final5.rst).
+patience = 6
 
 [files]
 synth = "build/flow/synth/tmr_hub.synth.v"
