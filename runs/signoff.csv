@@ -1,0 +1,19 @@
+name,figure,value
+tmr_hub,bench_cycles,8106
+tmr_hub,bench_idle_end_ns,9025
+tmr_hub,bench_idle_start_ns,1905
+tmr_hub,bench_read_beats_per_kcycle,1000
+tmr_hub,bench_resync_cycles,2422
+tmr_hub,bench_resync_refill_cycles,2812
+tmr_hub,bench_resync_snoops_cycles,3566
+tmr_hub,bench_vote_latency_cycles,4
+tmr_hub,bench_write_beats_per_kcycle,1000
+tmr_hub,cell_area_um2,16799.6
+tmr_hub,core_area_um2,80051.1
+tmr_hub,die_area_um2,86279.1
+tmr_hub,hold_slack_ns,0.011717
+tmr_hub,period_ns,0.889
+tmr_hub,power_mw,164.215
+tmr_hub,setup_slack_ns,0.020335
+tmr_hub,synth_cells,72845
+tmr_hub,wire_length_um,1.22872e+06
