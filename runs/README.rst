@@ -23,6 +23,14 @@ place-6   72,845   3393077      placement   -59.7     -59.7     20.5        --  
 final-3a  --       3393077      ECO, GDS    21.5      0.0       15.2 (FF)   0         0    --          idle_power, sram_clock_lead
 cts-3     --       3393077      clock tree  29.6      0.0       5.3 (FF)    --        --   46,278      idle_power
 final-3   100,804  3393077      ECO, GDS    22.0      0.0       15.5 (FF)   0         0    47,062      idle_power, sram_clock_lead, signoff_final3
+final-4a  --       3393077      ECO, GDS    23.8      0.0       15.1 (FF)   0         1    --          decap_fill
+final-4   100,804  3393077      ECO, GDS    22.0      0.0       15.5 (FF)   0         0    47,062      decap_fill, signoff_final4, power_grid
+grid-1    --       3393077      ECO, GDS    16.6      0.0       15.2 (FF)   0         0    --          power_grid
+grid-2    --       3393077      ECO, GDS    7.9       0.0       15.1 (FF)   0         0    --          power_grid
+grid-3    --       3393077      ECO, GDS    2.6       0.0       15.0 (FF)   0         0    --          power_grid
+grid-4    --       3393077      ECO, GDS    21.9      0.0       15.1 (FF)   0         0    47,214      power_grid
+grid-5    --       3393077      ECO, GDS    21.5      0.0       15.2 (FF)   0         0    47,641      power_grid
+final-5   101,988  3393077      ECO, GDS    21.9      0.0       15.1 (FF)   0         0    47,214      power_grid, signoff_final5
 ========  =======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
 
 Cells from cts-1 on count every instance but taps and fillers, hold and clock buffers included, so they are
@@ -35,3 +43,8 @@ tree stage met it (+19.2 ps), as it meets every path of cts-3. final-3a is the f
 load enables on the payload registers, with the old tree settings; cts-3 and final-3 have buffers from
 BUFx8 up and clusters of 32 (commit 027f674). final-3's slacks are the flow's own, from its final reports.
 
+final-4a and final-4 fill the rows with decap cells after the ECO; final-4a also had them ahead of detailed
+routing, which left one violation. final-4's routed database is final-3's. grid-1 to grid-5 change only the
+power grid, which moves cells and wires, so their slacks differ from final-4's. final-5 is grid-4's grid
+committed (d4171a8) and built on the pinned 8 threads; its DEF is grid-4's. final-4 was built again from
+4a07015 on a new machine with the same figures, and its whole sign-off run is ``signoff_final4``.

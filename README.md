@@ -21,36 +21,46 @@ ports, registers and integration rules in
 
 ## Targets and results
 
-The block is **not signed off**. The whole sign-off run on the routed hub
-(final-3, RTL of 3393077, flow of 027f674) passed every check that it
-printed, timing in both modes at every corner among them. It was stopped
-after three hours and forty minutes in its constraint audit, so its clock,
-constraint, LVS, routing, drop and record checks were not printed. Open items stand in `signoff/pending` with
-their figures. Figures name the run that made them; runs are described in
-`runs/`, and `runs/signoff_final3.rst` has the verdicts and worst paths.
+The block is **not signed off**. The whole sign-off run on final-5, the
+layout of HEAD (RTL of 3393077, power grid of d4171a8), passed every check
+that it judged, timing in both modes at every corner, the static drop, LVS,
+DRC, routing, power, the bench, mutants and coverage among them. Its
+constraint audit, which the clocks, sdc, constrained and exceptions checks
+share, was stopped by its 120-minute time-out before its second pass over
+the ports ended, so the run's verdict is SIGNOFF FAIL with those four checks
+not judged; the configuration now gives every time-out three times as long.
+Open items stand in `signoff/pending` with their figures. Figures name the
+run that made them; runs are described in `runs/`, `runs/signoff_final5.rst`
+has the verdicts and worst paths, `runs/signoff.csv` the run's record, and
+`runs/power_grid.rst` the drop.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 889 ps | setup met in both modes at SS, TT and FF; worst +23.0 ps (func, SS) | sign-off on final-3 |
-| hold, both modes, every corner | 0 ps | met; worst +13.6 ps (func, FF, into an SRAM write-data pin) | sign-off on final-3 |
-| clock skew at SS | 80 ps | 57.3 ps (whole tree, set by core B's gated branch) | final-3, `make clock-latency` |
-| insertion delay at SS | 350 ps | 331.1 ps | final-3, `make clock-latency` |
-| SRAM clock pins ahead of their writers | 20 to 30 ps | 5 of 24 outside, 16.6 to 32.2 ps | final-3, `make clock-latency` |
-| hold buffers | under 10% of cell area | 7.61% | final-3, `make cell-mix` |
-| SLVT cells | at most 25% | 0% | final-3, `make cell-mix` |
-| standard-cell idle power | at most 15% of full load | 12.5% (5.24 mW idle, 41.75 mW full load at TT) | final-3, `make idle-power` |
-| total power with SRAMs | (estimate) | 125.8 mW full load, 89.2 mW idle, with the SRAMs at the stated 4 mW and 2 mW | final-3, `make idle-power` |
-| static IR drop per rail | 2.5% | not printed (power check passed) | sign-off on final-3 |
-| DRC and LVS | clean | DRC passes (markers only in rules that stock blocks break); LVS not printed, passed on final-1 | sign-off on final-3 |
-| write beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, sign-off on final-3 |
+| clock, SS 0.63 V 100 C | 889 ps | met in both modes at SS, TT and FF; worst +20.3 ps (func, SS, `m_cdready` into a clock gate enable) | sign-off on final-5 |
+| hold, both modes, every corner | 0 ps | met; worst +11.7 ps (FF, into an SRAM write-data pin) | sign-off on final-5 |
+| clock skew at SS | 80 ps | 58.1 ps (whole tree, from the free-running branch's first flop to core A's gated branch's last; 55.7 ps within one branch) | final-5, `make clock-latency` |
+| insertion delay at SS | 350 ps (planned) | 360.7 ps, a miss (331.1 ps on final-4, before the denser grid) | final-5, `make clock-latency` |
+| SRAM clock pins ahead of their writers | 20 to 30 ps (planned) | 4 of 24 outside, 15.4 to 29.2 ps | final-5, `make clock-latency` |
+| hold buffers | under 10% of cell area | 8.15% | final-5, `make cell-mix` |
+| SLVT cells | at most 25% | 0% | final-5, `make cell-mix` |
+| standard-cell idle power | at most 15% of full load | 12.8% (5.48 mW idle, 42.78 mW full load at TT) | final-5, `make idle-power` |
+| total power with SRAMs | (estimate) | 164.2 mW in sign-off's workload with the SRAMs at the stated 4 mW and 2 mW; 126.8 mW full load and 89.5 mW idle by `make idle-power` | sign-off and `make idle-power` on final-5 |
+| static IR drop per rail | 2.5% | 1.69% VDD, 2.42% VSS on final-5 (8.73% and 8.45% on final-4, before the denser grid) | sign-off on final-5 and final-4 |
+| DRC and LVS | clean | pass (DRC markers only in rules that stock blocks break; LVS traces metal and vias to the cells' pins, as the kit has no LVS deck) | sign-off on final-5 |
+| write beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload` |
 | read beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload` |
 | vote latency | at most 5 cycles | 4 | bench `test=workload` |
 | resynchronization | at most 2,500 cycles | 2,422 | bench `test=resync` |
-| cells | planned 50,000, at most 100,000 | 72,845 at synthesis (24,795 flops, 24 SRAMs, 1,541 clock gates); 100,804 instances routed, taps and fillers aside | synthesis of 3393077; final-3 |
-| starting utilization | 53% | 53.0% at the floorplan, 57% placed, 58.8% routed | place-6, final-3 |
+| cells | planned 50,000, at most 100,000 | 72,845 at synthesis (24,795 flops, 24 SRAMs, 1,541 clock gates); 101,988 instances routed, taps, fillers and decap cells aside | synthesis of 3393077; final-5 |
+| starting utilization | 53% | 53.0% at the floorplan, 57% placed, 59.0% routed | place-6, final-5 |
 | outline, fixed at RTL freeze | near square, at most 1:1.2 | core 282.906 x 282.960 um, die 293.706 x 293.760 um | floorplan of the frozen netlist |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (default draw); with `--seed 2` 23 of 30 (a miss) and 16 of 20 | sign-off, commit 5ddddcf |
-| coverage | 90% of lines and branches | 99.1% of lines, 99.1% of branches (97.1% and 97.3% by the twelve bench runs alone) | sign-off, commit 5ddddcf |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off on final-5 |
+| coverage | 90% of lines and branches | 99.1% of lines, 99.1% of branches (97.1% and 97.3% by the twelve bench runs alone) | sign-off on final-5 |
+
+The bench figures are those of the twelve-run bench in sign-off's bench check
+(`runs/signoff.csv`). final-5 is the layout of HEAD; its power grid replaced
+final-4's because final-4 missed the drop by more than three times
+(`runs/power_grid.rst`).
 
 `TRACKER_ENTRIES` is 24: at 16 or 20 entries the vote latency reaches 27
 and 11 cycles (`runs/tracker_entries.rst`), so the table stays at 24 though
@@ -60,17 +70,18 @@ a smaller one would bring the cell count nearer 50,000.
 
 Closed: the specification and interface, both Murphi models with no open
 counterexample (`make model`, about two minutes), the full RTL with all 24
-SRAMs, the testbench with twelve runs and an extra bench of five more, the
+SRAMs, the testbench with twelve runs and an extra bench of eleven more, the
 constraints by mode, scan with 16 chains and a flush simulation of the routed
 netlist, the clock tree, routing, the ECO stage, the GDS and the hand-off
-views (`make views`), and the project's own checks listed below.
+views (`make views`), and the project's own checks in the table above.
 
-Open, with figures in `signoff/pending`: the checks that the whole run on
-final-3 did not print (clocks, sdc, constrained, exceptions, LVS, routing,
-drop, goals and its record in `runs/signoff.csv`); 5 of 24 SRAM clock pins
-outside the 20-30 ps lead; and the mutant draw with `--seed 2`, which
-catches 23 of 30 against 26. Weaknesses of the bench are listed in
-[doc/verification.rst](doc/verification.rst).
+Open, with figures in `signoff/pending`: the clocks, sdc, constrained and exceptions checks,
+which final-5's whole run did not judge because its constraint audit
+reached its time-out (the early run in CI passes sdc, constrained and
+exceptions on the placed layout); the clock's insertion delay of 360.7 ps
+against the planned 350 ps, about 29 ps more than before the denser power
+grid; and 4 of 24 SRAM clock pins outside the 20-30 ps lead. Weaknesses of
+the bench are listed in [doc/verification.rst](doc/verification.rst).
 
 The RTL is frozen, and the outline with it: core 282.906 x 282.960 um, die
 293.706 x 293.760 um (`flow/config.mk`). Later RTL changes need a reason
@@ -97,8 +108,11 @@ layout.
 the whole sign-off and then the project's own checks on the final layout:
 `make own-checks` (clock latency per branch and SRAM, the scan flush, the
 cell mix of hold buffers, SLVT cells and utilization, and idle power) and
-`make own-checks-fail`, in which each of them refuses a bad input. A whole
-sign-off run takes about two and a half hours and up to 36 GB here.
+`make own-checks-fail`, in which each of them refuses a bad input. The
+layout takes about ten minutes from RTL to GDS on 8 threads here. A whole
+sign-off run takes over three hours, most of it in the constraint audit,
+which visits each of the 3,610 ports twice on one thread per mode; final-5's
+audit needed more than the 120 minutes that patience 2 gave it.
 `make model` runs the two Murphi models (outside CI).
 
 ## Tools
