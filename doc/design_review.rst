@@ -41,7 +41,7 @@ First review
        beat enters the SRAM only with five beats ahead of it, and the head
        prefetches four.
      - ``test=small_offsets`` (0/0/0, 0/1/2, 0/2/4 with one- to ten-cycle
-       stalls on every m_ channel)
+       stalls on every ``m_`` channel)
    * - DR-3
      - The read and write table fills with reads of lines that another
        cluster holds, and a full table held ``m_acready`` low. The
@@ -82,7 +82,7 @@ First review
        half a write-back sent. After the cluster reset a new CR is taken as
        the old snoop's answer and new W beats complete the old burst.
      - serious
-     - On a second disagreement the hub quiesces the m_ port before it
+     - On a second disagreement the hub quiesces the ``m_`` port before it
        asserts ``sys_reset_req``. ``rst_n`` in mid-traffic is allowed only
        with a reset of the interconnect port.
      - ``test=second_fault``, ``test=resets``

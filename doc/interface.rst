@@ -40,36 +40,36 @@ Core port (``x_`` is ``a_``, ``b_`` or ``c_``)
 The AXI and ACE channels keep their usual names and meaning. The hub is
 the slave on AW, AR, W, CR and CD, and the master on R, B and AC.
 
-========================================================================== === ===== =================================================
-port                                                                       dir width description
-========================================================================== === ===== =================================================
-``x_awvalid`` ``x_awready``                                                in  out   write address handshake
-``x_awid`` ``x_awaddr`` ``x_awlen`` ``x_awsize`` ``x_awburst`` ``x_awlock``  in  83    6, 40, 8, 3, 2, 1, then 4, 3, 4, 4 for cache,
-``x_awcache`` ``x_awprot`` ``x_awqos`` ``x_awregion`` ``x_awsnoop``                    prot, qos, region, then snoop 3, domain 2, bar 2,
-``x_awdomain`` ``x_awbar`` ``x_awunique``                                              unique 1
-``x_arvalid`` ``x_arready``                                                in  out   read address handshake
-``x_arid`` ... ``x_arbar``                                                 in  83    as AW, with a 4-bit ``x_arsnoop`` and no unique
-``x_wvalid`` ``x_wready`` ``x_wdata`` ``x_wstrb`` ``x_wlast``              in  145   write data, 128 data and 16 strobe bits
-``x_rvalid`` ``x_rready`` ``x_rid`` ``x_rdata`` ``x_rresp`` ``x_rlast``    out 139   read data; ``x_rresp`` is 4 bits (ACE)
-``x_bvalid`` ``x_bready`` ``x_bid`` ``x_bresp``                            out 8     write response
-``x_acvalid`` ``x_acready`` ``x_acaddr`` ``x_acsnoop`` ``x_acprot``        out 47    snoop address
-``x_crvalid`` ``x_crready`` ``x_crresp``                                   in  5     snoop response
-``x_cdvalid`` ``x_cdready`` ``x_cddata`` ``x_cdlast``                      in  129   snoop data
-``x_rack`` ``x_wack``                                                      in  1     read and write acknowledgements
-``x_st_req_valid`` ``x_st_req_write`` ``x_st_req_addr``                    out 1+1+12 state request, beat address 0 to 2,239
-``x_st_req_wdata``                                                         out 128   state write data
-``x_st_req_ready``                                                         in  1     core accepts state requests
-``x_st_rsp_valid`` ``x_st_rsp_rdata``                                      in  1+128 state read data, in request order
-``x_halt_req``                                                             out 1     halt at the next instruction boundary while 1
-``x_halted``                                                               in  1     core is halted
-``x_core_rst_n``                                                           out 1     core reset, active low
-``x_irq``                                                                  out 8     replayed ``sys_irq``
-========================================================================== === ===== =================================================
+============================================================================ === ====== =================================================
+port                                                                         dir width  description
+============================================================================ === ====== =================================================
+``x_awvalid`` ``x_awready``                                                  in  out    write address handshake
+``x_awid`` ``x_awaddr`` ``x_awlen`` ``x_awsize`` ``x_awburst`` ``x_awlock``  in  83     6, 40, 8, 3, 2, 1, then 4, 3, 4, 4 for cache,
+``x_awcache`` ``x_awprot`` ``x_awqos`` ``x_awregion`` ``x_awsnoop``                       prot, qos, region, then snoop 3, domain 2, bar 2,
+``x_awdomain`` ``x_awbar`` ``x_awunique``                                                 unique 1
+``x_arvalid`` ``x_arready``                                                  in  out    read address handshake
+``x_arid`` ... ``x_arbar``                                                   in  83     as AW, with a 4-bit ``x_arsnoop`` and no unique
+``x_wvalid`` ``x_wready`` ``x_wdata`` ``x_wstrb`` ``x_wlast``                in  145    write data, 128 data and 16 strobe bits
+``x_rvalid`` ``x_rready`` ``x_rid`` ``x_rdata`` ``x_rresp`` ``x_rlast``      out 139    read data; ``x_rresp`` is 4 bits (ACE)
+``x_bvalid`` ``x_bready`` ``x_bid`` ``x_bresp``                              out 8      write response
+``x_acvalid`` ``x_acready`` ``x_acaddr`` ``x_acsnoop`` ``x_acprot``          out 47     snoop address
+``x_crvalid`` ``x_crready`` ``x_crresp``                                     in  5      snoop response
+``x_cdvalid`` ``x_cdready`` ``x_cddata`` ``x_cdlast``                        in  129    snoop data
+``x_rack`` ``x_wack``                                                        in  1      read and write acknowledgements
+``x_st_req_valid`` ``x_st_req_write`` ``x_st_req_addr``                      out 1+1+12  state request, beat address 0 to 2,239
+``x_st_req_wdata``                                                           out 128    state write data
+``x_st_req_ready``                                                           in  1      core accepts state requests
+``x_st_rsp_valid`` ``x_st_rsp_rdata``                                        in  1+128  state read data, in request order
+``x_halt_req``                                                               out 1      halt at the next instruction boundary while 1
+``x_halted``                                                                 in  1      core is halted
+``x_core_rst_n``                                                             out 1      core reset, active low
+``x_irq``                                                                    out 8      replayed ``sys_irq``
+============================================================================ === ====== =================================================
 
 Interconnect port (``m_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The m_ port carries the same channels in the other direction: the hub
+The ``m_`` port carries the same channels in the other direction: the hub
 drives AW, AR, W, CR, CD, ``m_rack`` and ``m_wack``, and receives R, B and AC.
 The signal names are those of the core port with ``m_`` in front. Except
 in a cycle where the CR vote fails, ``m_crresp`` is loaded only with a
@@ -96,7 +96,7 @@ Port timing
 -----------
 
 Core and state ports have 360 ps of the 889 ps cycle outside the hub in each
-direction, the m_ and ``sys_`` ports 440 ps, and the APB port 5 ns of the
+direction, the ``m_`` and ``sys_`` ports 440 ps, and the APB port 5 ns of the
 10 ns ``pclk`` cycle. Budgets count from the mean clock arrival at the port
 registers. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 5 fF.
 
@@ -123,15 +123,15 @@ Inbound replay. R, B and AC beats from the interconnect, ``sys_irq``, the
 five readies that the hub grants (``x_awready``, ``x_arready``,
 ``x_wready``, ``x_crready``, ``x_cdready``) and ``x_halt_req`` are written
 once per cycle into each core's delay line. Core *i* sees them at
-its port ``8 + offset(i)`` cycles after they are at the m_ pins (the input
+its port ``8 + offset(i)`` cycles after they are at the ``m_`` pins (the input
 register and the bundle register, then six cycles through the line). The offsets are set between
 0 and 32 in the OFFSET register. The three cores therefore see the same
 sequence, cycle for cycle, shifted by their offsets.
 
 Outbound vote. A beat that a core sends in a cycle when its replayed ready
 is 1 is taken. The copies of a beat are released together and voted, and
-the voted beat is at the m_ port four cycles after the latest copy was at
-its core port. With offsets 0/16/32, core A's copy of a beat reaches m_
+the voted beat is at the ``m_`` port four cycles after the latest copy was at
+its core port. With offsets 0/16/32, core A's copy of a beat reaches ``m_``
 36 cycles after A sent it.
 
 Throughput. Each outbound channel takes one beat a cycle from every core,
@@ -187,7 +187,7 @@ Integration rules for the SoC
   ``m_acready`` depends only on the hub's snoop entries and on the last
   phases of a resynchronization, never on the hub's own reads or writes.
 * ``sys_reset_req`` asks for a reset of the cluster and the hub. The hub
-  has finished every transaction on the m_ port when it is asserted.
+  has finished every transaction on the ``m_`` port when it is asserted.
   Finishing costs data: W bursts are completed with strobes 0, and a CD
   burst that a CR promised before the quiesce is completed with zero data,
   so that line's dirty data is lost. The SoC must treat the cluster's dirty
@@ -205,7 +205,7 @@ Where requests meet
 case                                            outcome
 =============================================== =====================================================================
 R, B and AC beats in one cycle                  They enter one bundle and reach each core in the same cycle, in the
-                                                order in which they were at the m_ pins.
+                                                order in which they were at the ``m_`` pins.
 Snoop during the state copy                     The snoop reaches both majority cores in the same cycle. A set that
                                                 was read before or while the snoop is open is copied again in the
                                                 final pass, so the restored core gets the state after the snoop.
@@ -214,7 +214,7 @@ offset change                                   are empty until the phase ends. 
 Snoop to a line with an outstanding write       The hub orders neither: the snoop and the write pass through separate
                                                 pools and separate egress stalls, and the interconnect orders them as
                                                 ACE requires. The CR is the cores' voted answer.
-Two cores disagree in one cycle                 The hub cannot tell which copy is good. It quiesces the m_ port and
+Two cores disagree in one cycle                 The hub cannot tell which copy is good. It quiesces the ``m_`` port and
                                                 asserts ``sys_reset_req``. One core disagreeing on several channels in
                                                 one cycle is one disagreement.
 A core disagrees in dual mode                   Quiesce, then ``sys_reset_req``.
@@ -226,7 +226,7 @@ Two events of one kind a cycle apart            The log holds one waiting event 
 APB access during a ``clk`` reset               Completes with ``apb_pslverr`` and read data 0, and changes nothing.
 ``rst_n`` alone                                 The ``clk`` domain returns to its reset state two or three cycles after
                                                 ``rst_n`` falls (synchronizer). From then every ready and valid at the
-                                                core and m_ ports is 0 and every ``x_core_rst_n`` is 0. Settings return
+                                                core and ``m_`` ports is 0 and every ``x_core_rst_n`` is 0. Settings return
                                                 to their reset values.
 ``presetn`` alone                               The APB slave returns to idle. An access in flight completes in the
                                                 ``clk`` domain and its response is dropped. Voting goes on.

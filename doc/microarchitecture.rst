@@ -48,7 +48,7 @@ interconnect is 0 and every ``x_core_rst_n`` is 0.
 Inbound path
 ------------
 
-The ingress registers the m_ R, B and AC channels and ``sys_irq`` at the pins
+The ingress registers the ``m_`` R, B and AC channels and ``sys_irq`` at the pins
 and forms one ``bundle_t`` per cycle in its bundle register. ``m_rready``
 and ``m_bready`` are 1 out of reset. ``m_acready`` is 1 when the snoop pool
 has a free entry and the state engine does not hold snoops off
@@ -149,9 +149,9 @@ Voter and egress
 ----------------
 
 The voter registers the three ``released`` copies in its transport
-registers (cycle *n+1*), votes in one cycle, and loads the m_ output
+registers (cycle *n+1*), votes in one cycle, and loads the ``m_`` output
 registers (cycle *n+2*). The latest copy of a beat therefore reaches the
-m_ port four cycles after it was at its core port.
+``m_`` port four cycles after it was at its core port.
 
 Vote. In triple mode the beat is the bitwise majority, and a core is
 flagged in ``disagree`` when its valid bit or payload differs from the
@@ -165,10 +165,10 @@ the lowest-numbered disagreeing channel and its ID (AW and AR), else 0.
 show in cycle *n+2* for copies released in cycle *n*.
 ``credit_return[ch]`` pulses in cycle *n+2* for every voted beat of a
 granted channel, also in quiesce. ``voted[ch]`` pulses in the cycle after
-every m_ handshake.
+every ``m_`` handshake.
 
-Order at the m_ port. A W beat enters the m_ W register only after the AW
-of its burst has entered the m_ AW register, and a CD beat only after the
+Order at the ``m_`` port. A W beat enters the ``m_`` W register only after the AW
+of its burst has entered the ``m_`` AW register, and a CD beat only after the
 CR that promised it. A W beat released together with its AW therefore
 reaches the pin five cycles after its latest copy was at its core port, one
 more than other beats and within the five allowed. The counts of open
@@ -180,7 +180,7 @@ It is 1 in the cycle after the skid holds a beat, and two more beats can
 still arrive after that, so the skid never holds more than three.
 ``stall`` is 0 during reset and in quiesce. AR and
 AW also stall when no tracker entry can be reserved. A voted AR or AW enters
-its m_ output register only with an entry reserved: ``ar_alloc`` (and
+its ``m_`` output register only with an entry reserved: ``ar_alloc`` (and
 ``aw_alloc``) pulses in the first cycle the beat is in the output register.
 The tracker's flags count every allocation up to the previous cycle, so the
 voter subtracts the pulses of the current cycle before it loads. With one
@@ -198,7 +198,7 @@ each burst's length from the AW it issued), finishes every CD burst whose
 CR promised data (four beats, data 0), answers each snoop that has no CR
 yet (``snoops_awaiting_cr``) with CR error (``crresp`` = 5'b00010) and no
 data, and drives every owed ``m_rack`` and ``m_wack``. ``quiesce_done`` is 1
-when nothing is owed and every m_ output register is empty.
+when nothing is owed and every ``m_`` output register is empty.
 
 Tracker
 -------
@@ -319,24 +319,24 @@ over a four-phase handshake. Unmapped addresses, writes to read-only
 registers, writes with ``apb_pstrb`` other than 4'hF and every access while
 the ``clk`` domain is in reset complete with ``apb_pslverr`` and read data 0.
 
-=========== ======= ====== =========================================================
-address     name    access fields
-=========== ======= ====== =========================================================
-0x000       ID      RO     32'h544D_4831
-0x004       CTRL    RW     [0] cores_run (reset 0), [1] resync_enable (reset 1)
-0x008       OFFSET  RW     [5:0] core A, [13:8] core B, [21:16] core C (reset 0, 16, 32)
-0x00C       TIMEOUT RW     [15:0] timeout window in cycles (reset 4096)
-0x010       STATUS  RO     [1:0] mode, [6:4] vote mask, [9:8] lead, [12] sys_reset_req,
-                           [13] sys_error
-0x014       RESYNCS RO     [15:0] completed resyncs
-0x018       VOTES   RO     [31:0] voted beats, all channels
-0x020       FLAGS   RO     16-bit count at 0x020 + 4 (8 core + ch): ch 0 to 6 as
-                           ``hub_pkg``, ch 7 inbound-ready faults
-0x080       TIMEOUTS RO    [15:0] timeouts
-0x100       LOGSTAT RO     [8:0] entries held, [31:16] entries dropped
-0x104       LOGLO   RO     low word of the oldest entry
-0x108       LOGHI   RO     high word of the oldest entry; the read removes it
-=========== ======= ====== =========================================================
+=========== ======== ====== =========================================================
+address     name     access fields
+=========== ======== ====== =========================================================
+0x000       ID       RO     32'h544D_4831
+0x004       CTRL     RW     [0] cores_run (reset 0), [1] resync_enable (reset 1)
+0x008       OFFSET   RW     [5:0] core A, [13:8] core B, [21:16] core C (reset 0, 16, 32)
+0x00C       TIMEOUT  RW     [15:0] timeout window in cycles (reset 4096)
+0x010       STATUS   RO     [1:0] mode, [6:4] vote mask, [9:8] lead, [12] sys_reset_req,
+                            [13] sys_error
+0x014       RESYNCS  RO     [15:0] completed resyncs
+0x018       VOTES    RO     [31:0] voted beats, all channels
+0x020       FLAGS    RO     16-bit count at 0x020 + 4 (8 core + ch): ch 0 to 6 as
+                            ``hub_pkg``, ch 7 inbound-ready faults
+0x080       TIMEOUTS RO     [15:0] timeouts
+0x100       LOGSTAT  RO     [8:0] entries held, [31:16] entries dropped
+0x104       LOGLO    RO     low word of the oldest entry
+0x108       LOGHI    RO     high word of the oldest entry; the read removes it
+=========== ======== ====== =========================================================
 
 A write to OFFSET while ``cores_run`` is 1, or with an offset above 32,
 completes with ``apb_pslverr`` and changes nothing. Unused bits of CTRL,

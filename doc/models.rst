@@ -61,7 +61,7 @@ the bundles in order, the cores in the order of their configured offsets, and
 the lead can be up to two bundles ahead of the latest core. A core's beats for
 a bundle are stored with that bundle, and the vote happens when the latest
 configured core takes it, which is the vote slot. A voted beat then waits in
-its channel's FIFO until the m_ port takes it.
+its channel's FIFO until the ``m_`` port takes it.
 
 Faults corrupt, add or drop a beat on W or RACK of a voting core. The number
 of faults (0, 1 or 2) and whether resynchronization is enabled are chosen in
@@ -79,7 +79,7 @@ WACK without a response, a corrupted beat). The other checks are:
 * restored core: registers and line equal the majority's when the release is
   written
 * credits: each counter equals the granted slots not yet voted plus the voted
-  beats not yet taken by the m_ port, and no FIFO holds more than its
+  beats not yet taken by the ``m_`` port, and no FIFO holds more than its
   capacity
 * quiesce: when ``sys_reset_req`` is raised the interconnect has no write
   waiting for data, no snoop waiting for CR or CD, and no RACK or WACK owed
@@ -155,7 +155,7 @@ named in brackets and belongs in the specification.
    WACK outstanding, and it keeps answering snoops while halted (message).
 #. The offsets are made equal, and later restored, only with every skew
    buffer empty, including CR and CD beats already voted but stalled by the
-   m_ port, and with the delay lines drained (message).
+   ``m_`` port, and with the delay lines drained (message).
 #. A core changes the tag no later than the cycle in which it sends the CR
    for that snoop. The hub sees only the CR, so a CR ahead of the tag change
    would close the snoop while the old tag can still be read (pipeline).
@@ -169,10 +169,10 @@ named in brackets and belongs in the specification.
 #. The interconnect does not snoop a line between its R and the RACK for the
    cluster's read of that line, so the cores always see the AC after they
    sent the RACK (message, asserted at the cores).
-#. In quiesce, AR, AW and W beats not yet taken by the m_ port are discarded
+#. In quiesce, AR, AW and W beats not yet taken by the ``m_`` port are discarded
    and the open burst is completed with strobe-0 beats. CR and CD beats voted
    before the second disagreement are still sent. A snoop without a CR at the
-   m_ port gets CR error. A CD burst already promised is completed with zero
+   ``m_`` port gets CR error. A CD burst already promised is completed with zero
    data, so that line's data is lost, which the integration notes must say
    (message).
 #. ``sys_reset_req`` is raised only with the table empty, the open burst

@@ -11,7 +11,7 @@ at its own delay. A core that disagrees is dropped, the cluster runs on in
 dual mode, and the dropped core is restored from the other two and rejoins
 the vote.
 
-We follow the auto-recovery delayed triple-core lockstep processor
+The hub follows the auto-recovery delayed triple-core lockstep processor
 (the reference paper, sections II and III) for the staggered core delays,
 the hand-over of the lead role, the degraded dual mode and the recovery of
 a core from architectural state at a pipeline flush. The paper's lead core
@@ -72,7 +72,7 @@ Tracker
 ~~~~~~~
 
 Every voted AR and AW takes an entry in a table of ``TRACKER_ENTRIES``
-(24), reserved before the beat enters its m_ output register. The entry is
+(24), reserved before the beat enters its ``m_`` output register. The entry is
 freed when the last R beat or the B beat enters the inbound bundle. Snoops
 take entries from a separate pool of eight, held from AC acceptance until
 the voted CR, or the last CD beat when the CR promised data. ``m_acready``
@@ -88,7 +88,7 @@ copies agree. If the dropped core was the lead, the lead role moves to the
 surviving core with the smaller offset. The lead is reported in STATUS and
 changes no counter, because the tracker allocates at the vote and credits
 return at the latest slot. A second disagreement, or a timeout in dual mode,
-quiesces the m_ port: no new AR or AW, open W bursts completed with strobes
+quiesces the ``m_`` port: no new AR or AW, open W bursts completed with strobes
 0, promised CD bursts finished, open snoops answered with CR error, owed
 RACKs and WACKs driven, R and B accepted and discarded. Then
 ``sys_reset_req`` is asserted.
@@ -150,10 +150,10 @@ FIFOs hold, so one beat a cycle is sustained at the largest offset
 (18 GB/s at 16 bytes and 1.125 GHz).
 
 Vote latency. The latest copy of a beat passes the port register, the FIFO
-head, the transport register at the voter and the m_ output register: four
+head, the transport register at the voter and the ``m_`` output register: four
 cycles, one under the five allowed. A W beat released in the same cycle as
 its burst's AW waits one cycle more, because W never goes ahead of its AW
-at the m_ port. About 1,360 bits (AW 83, AR 83, W 145,
+at the ``m_`` port. About 1,360 bits (AW 83, AR 83, W 145,
 CR 5, CD 129, RACK and WACK, with valids, from three cores) meet at the
 voter.
 
@@ -200,7 +200,7 @@ B in three pairs along the north, turned so their clock pins face south.
 SRAMs stand in facing pairs whose pin edges share a datapath channel of at
 least 20 um. Only R0, MX, MY and R180 are used, so the M4 pins stay
 horizontal. The state engine and its four 128x64 SRAMs are in the centre,
-the voter, ingress and clock root at the south centre beside the m_ pins,
+the voter, ingress and clock root at the south centre beside the ``m_`` pins,
 and the APB block with the two 256x32 log SRAMs in the south-west corner
 beside the APB pins. Signals route on M1 to M7, and M8 and M9 carry power.
 
@@ -259,7 +259,7 @@ The testbench has three core models that run one program from one seed,
 an interconnect model with memory, snoops and a protocol checker, an APB
 master, and error injection on any core's outputs or state reads. The
 reference model in ``model/`` predicts every voted beat, the flags and the
-mode sequence, and the testbench checks the m_ port against it. Two Murphi
+mode sequence, and the testbench checks the ``m_`` port against it. Two Murphi
 models check the protocol: a message model of voting, lead hand-over, dual
 mode, resynchronization with snoops and quiesce, and a cycle model of the
 state engine's pipeline with its re-copy map. The runs and what they check

@@ -7,8 +7,8 @@ to what they see at their own port, so the three cores send the same
 streams shifted by their offsets. An interconnect model answers reads and
 writes from a memory after random latencies, sends snoops, can make a read's
 data wait until this cluster has answered a snoop, can return B responses
-out of order across IDs, stalls every m_ ready for one to ten cycles, and
-checks AXI and ACE at the m_ port. An APB master reads and writes the
+out of order across IDs, stalls every ``m_`` ready for one to ten cycles, and
+checks AXI and ACE at the ``m_`` port. An APB master reads and writes the
 registers. A fault injector can flip a bit in, drop or add a beat on any
 channel of any core, hold a core's inbound ready low, or corrupt a
 state-port read.
@@ -22,8 +22,8 @@ snoops off only after every acknowledgement has been sent.
 
 The reference model (``model/hub_ref_model.sv``) takes the three cores'
 outbound streams, the offsets and the injected faults, and predicts every
-voted beat at the m_ port, the flags, the mode sequence, the counters and
-the log. The testbench compares the m_ port beat by beat with it. Every run
+voted beat at the ``m_`` port, the flags, the mode sequence, the counters and
+the log. The testbench compares the ``m_`` port beat by beat with it. Every run
 ends with ``BENCH PASS`` only when every check passed, and a watchdog ends a
 run that hangs with ``BENCH FAIL``.
 
@@ -47,7 +47,7 @@ run                 seconds what it does and checks
                             4,000-cycle window, then checks STATUS, VOTES and every counter.
 ``small_offsets``   0.47    Offsets 0/1/2, 0/2/4 and 0/0/0, then 32/16/0 and 16/0/31 so that C
                             and then B lead, reconfigured with the cores held in reset, with
-                            one- to ten-cycle stalls on every m_ channel. In the last two, dirty
+                            one- to ten-cycle stalls on every ``m_`` channel. In the last two, dirty
                             lines and more snoops send CD bursts through the leading core's
                             SRAMs. No flag may be raised. Also the APB error cases.
 ``faults``          1.50    26 cases, each after a fresh reset with resync off: every core and
@@ -56,7 +56,7 @@ run                 seconds what it does and checks
                             mode must carry on correctly and the lead must move. Also two
                             cores corrupting one beat.
 ``second_fault``    0.21    A second disagreement at beat 1 of a write burst with snoops open.
-                            Checks the quiesce at m_ and ``sys_reset_req``, then a cluster reset.
+                            Checks the quiesce at ``m_`` and ``sys_reset_req``, then a cluster reset.
                             Then, after a fresh reset, a second disagreement at beat 1 of a CD
                             burst whose CR with data has been voted, with reads and writes
                             open: the cut burst must end in zeros, every snoop gets exactly
@@ -183,8 +183,8 @@ Known weaknesses
   ring tail held wrong for a ring of two beats writes the lone last beat of
   the final pass into a full slot, and ``resync_tail`` sees the last two
   state beats of the dropped core differ at the release.
-* We believe the two remaining survivors of the whole design change no
-  port. Core A's CR skew FIFO with ``head_held`` held at 0 reloads its head
+* The two remaining survivors of the whole design are taken to change no
+  port, for the reasons below; no proof of that was run. Core A's CR skew FIFO with ``head_held`` held at 0 reloads its head
   register from the flop array in every cycle the head waits, and the
   array entry at ``head_seq`` holds that same beat until it is released.
   In core A's CD skew FIFO the mutant is on the ``taking`` net of the plan

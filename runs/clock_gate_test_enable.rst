@@ -22,5 +22,5 @@ TNS (ps)                       -149.5    -40.9
 The constraints also changed between the two runs (bounds on ``scan_out`` and the reset inputs), so the
 change in slack is not due to the gates alone. After the change the synthesized tie net reaches only 34
 data pins of constant registers that synthesis keeps by name, yet the resizer still reports 861 buffers
-behind tie cells. We have not traced where they sit. The shift mode's timing through the opened gates is
+behind tie cells. Where they sit was not traced. The shift mode's timing through the opened gates is
 not checked yet, because the chains are not stitched.

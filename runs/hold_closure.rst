@@ -22,13 +22,13 @@ The shift constraints now give these paths the functional treatment, a bound of 
 ``-ignore_clock_latency`` and no hold check. The reset pins are named as ports. The crossings start at the
 flops that the crossing entries list (``request_level`` and the held request fields on pclk, and
 ``acknowledge_level``, the held response and ``u_clk_reset_sync.stage2`` on clk) and end at the other
-clock. We did not cut hold from clock to clock, because the pclk chain's scan ports were timed on clk and
+clock. Hold is not cut from clock to clock, because the pclk chain's scan ports were timed on clk and
 would have lost their hold checks with it. Those two ports (``scan_in[15]`` and ``scan_out[15]``, the last
 chain, which holds the pclk flops) are now timed against pclk. On clk, ``scan_out[15]`` read 0.0 ps of hold
 slack at FF on the first layout of this round, launched by a flop whose clock arrives 130 ps before the clk
 mean.
 
-In a session of our own on the final layout at FF, every new exception covers paths. The bounds are met
+In a timing session of the project's own on the final layout at FF, every new exception covers paths. The bounds are met
 by over 7.7 ns, the cut paths report no hold check, and the SI pins and scan ports keep theirs (the worst SI
 pin behind a scan input has 35 ps).
 

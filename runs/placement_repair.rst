@@ -23,7 +23,7 @@ wire to core C's east column also counts. The earlier landing (place-1) had its 
 ``m_arready`` through 12 to 14 levels into ``u_voter.burst_write`` and the voter's inferred clock gates,
 after a 440 ps input budget. That path now has 11 levels and 11 ps to spare before repair.
 
-We now run the resizer's setup repair after the electrical repair (``PLACE_REPAIR_TIMING = 1``). It resized
+The flow now runs the resizer's setup repair after the electrical repair (``PLACE_REPAIR_TIMING = 1``). It resized
 26,969 instances (15,962 of them to the LVT twin), removed 777 buffers and inserted 445, for a slightly
 smaller area.
 

@@ -17,7 +17,7 @@ Routed clock nets are slower than the estimate on the trunks and faster near the
 right on estimates can be 20 ps off after routing. The hold repair that follows also moves the pins by a
 few ps.
 
-While looking into this we found that the router's ``extract_parasitics`` gives the timer nothing without
+While this was looked into, it turned out that the router's ``extract_parasitics`` gives the timer nothing without
 ``-for_timing``. A session that extracted and then timed was reading pin loads only: the clock arrival at an
 SRAM read 181 ps there and 267 ps after reading the SPEF that the same session wrote. The ECO's retuning
 uses ``-for_timing``, and the final report of the ECO now reads its own SPEF. The ECO's repair was not
