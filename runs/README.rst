@@ -30,7 +30,11 @@ grid-2    --       3393077      ECO, GDS    7.9       0.0       15.1 (FF)   0   
 grid-3    --       3393077      ECO, GDS    2.6       0.0       15.0 (FF)   0         0    --          power_grid
 grid-4    --       3393077      ECO, GDS    21.9      0.0       15.1 (FF)   0         0    47,214      power_grid
 grid-5    --       3393077      ECO, GDS    21.5      0.0       15.2 (FF)   0         0    47,641      power_grid
-final-5   101,988  3393077      ECO, GDS    21.9      0.0       15.1 (FF)   0         0    47,214      power_grid, signoff_final5
+final-5   101,988  3393077      ECO, GDS    21.9      0.0       15.1 (FF)   0         0    47,214      power_grid, signoff_final5,
+                                                                                                       clock_insertion
+clock-1   --       3393077      ECO, GDS    23.2      0.0       15.1 (FF)   --        --   47,042      clock_insertion
+clock-2   --       3393077      ECO, GDS    26.9      0.0       15.2 (FF)   --        --   47,207      clock_insertion
+clock-3   --       3393077      ECO, GDS    24.9      0.0       11.0 (FF)   --        --   47,349      clock_insertion
 ========  =======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
 
 Cells from cts-1 on count every instance but taps and fillers, hold and clock buffers included, so they are
@@ -46,5 +50,7 @@ BUFx8 up and clusters of 32 (commit 027f674). final-3's slacks are the flow's ow
 final-4a and final-4 fill the rows with decap cells after the ECO; final-4a also had them ahead of detailed
 routing, which left one violation. final-4's routed database is final-3's. grid-1 to grid-5 change only the
 power grid, which moves cells and wires, so their slacks differ from final-4's. final-5 is grid-4's grid
-committed (d4171a8) and built on the pinned 8 threads; its DEF is grid-4's. final-4 was built again from
+committed (d4171a8) and built on the pinned 8 threads; its DEF is grid-4's. clock-1 to clock-3 change only
+the clock tree's layers, the M8 straps or the tree's skew bound, on 4 threads; their overflow and router
+violations were not read into this table. final-4 was built again from
 4a07015 on a new machine with the same figures, and its whole sign-off run is ``signoff_final4``.

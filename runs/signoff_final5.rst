@@ -1,5 +1,12 @@
-Whole sign-off run on final-5
-=============================
+Whole sign-off runs on final-5
+==============================
+
+Two whole runs were made on final-5. The first (below) was stopped in its constraint audit by the time-out;
+the second, with patience 6, judged every check, and every item passed but the four pending rows that the
+first run had left (section "Second whole run").
+
+First whole run (patience 2)
+----------------------------
 
 ``signoff run signoff/tmr_hub.toml --record -j 8 --out build/signoff_full`` started at 07:29 on final-5,
 built by ``make gds`` from d4171a8: the RTL of 3393077, the flow of e82f216 and the power grid of grid-4
@@ -52,8 +59,8 @@ stopped by its time-out. The verdict lines as the run printed them:
 
 ``runs/signoff.csv`` is the record that this run wrote; it is committed as the command wrote it.
 
-Constraint audit
-----------------
+Constraint audit of the first run
+---------------------------------
 
 Each mode's audit runs in one timer session on one thread and traces the paths of every port twice,
 before and after the exceptions. Both sessions started at about 08:10. When the time-out came at 10:10,
@@ -97,3 +104,83 @@ Drop, power and the rest
 * coverage: 99.1% of lines (1,319 of 1,331) and 99.1% of branches (631 of 637); 97.1% and 97.3% by the
   design's own bench alone.
 * goals: write and read beats 1000 per 1,000 cycles, vote latency 4 cycles, resynchronization 2,422 cycles.
+
+Second whole run (patience 6)
+-----------------------------
+
+``signoff run signoff/tmr_hub.toml --record -j 8 --out build/signoff_full`` started again at 11:43 on a new
+machine, on final-5 rebuilt from 70b537b by ``make gds`` (the layout is the first run's: the flow's slacks,
+every sign-off figure and the project's latency check came out the same). The configuration held patience 6
+(8274be8), and the pending list the four audit rows of 8274be8 and the two own rows. Its first 40 minutes
+shared the machine with three clock tree trials on 4 threads (``runs/clock_insertion.rst``), and 35
+minutes of its audit with a CI run of e10430f at the lowest priority. The run ended at 15:02 with SIGNOFF
+FAIL: every check passed all of its own items, and clocks, sdc, constrained and exceptions failed only
+their pending rows, which no longer had anything under them. The verdict lines as the run printed them:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 69 s
+    PASS  design       14 of 14 items passed, 84 s
+    PASS  structure    7 of 7 items passed, 124 s
+    PASS  placement    4 of 4 items passed, 133 s
+    PASS  equiv        6 of 6 items passed, 1169 s
+    PASS  crossings    7 of 7 items passed, 1446 s
+    PASS  lvs          7 of 7 items passed, 1571 s
+    PASS  grid         7 of 7 items passed, 1598 s
+    PASS  parasitics   3 of 3 items passed, 2219 s
+    PASS  electrical   13 of 13 items passed, 2219 s
+    PASS  corners      11 of 11 items passed, 2228 s
+    PASS  slack        36 of 36 items passed, 2228 s
+    PASS  bench        16 of 16 items passed, 2369 s
+    PASS  rtl          6 of 6 items passed, 2982 s
+    PASS  coverage     3 of 3 items passed, 2992 s
+    PASS  macros       15 of 15 items passed, 3064 s
+    PASS  power        4 of 4 items passed, 3458 s
+    PASS  gatesim      24 of 24 items passed, 3760 s
+    PASS  ir           2 of 2 items passed, 3978 s
+    PASS  routing      6 of 6 items passed, 4016 s
+    PASS  drc          3 of 3 items passed, 5132 s
+    PASS  mutants      2 of 2 items passed, 5274 s
+    FAIL  exceptions   3 of 4 items passed, 11925 s
+            fail pending/*: nothing fails under the pending row tmr_hub:exceptions: remove the row
+    FAIL  clocks       16 of 17 items passed, 11927 s
+            fail pending/*: nothing fails under the pending row tmr_hub:clocks: remove the row
+    FAIL  constrained  19 of 20 items passed, 11928 s
+            fail pending/*: nothing fails under the pending row tmr_hub:constrained: remove the row
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+    FAIL  sdc          21 of 22 items passed, 11932 s
+            fail pending/*: nothing fails under the pending row tmr_hub:sdc: remove the row
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL tmr_hub (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four rows are taken out of ``signoff/pending`` in the commit after this run, so the pending list now
+holds only the two own rows. No whole run has been made with that list; the verdict of this layout stays
+SIGNOFF FAIL until one prints SIGNOFF PASS. ``runs/signoff.csv`` is now this run's record (22 figures, the
+first run's 18 and four of the audit), committed as the command wrote it.
+
+The audit of each mode took one timer session on one thread from 12:19 to about 15:00. Counted by the port
+names in the rows of its audit table, func mode traced 3,579 ports in its first pass and 3,595 in its
+second, at 0.6 to 0.9 ports a second. What it judged:
+
+* clocks: one tree in each mode over 24,819 clock pins; the clock slew at TT 31.8 ps (limit 60); the skew
+  among the 3,562 port registers of ``clk`` at most 20.7 ps (SS) against 44.45 ps, and 2.9 ps among the 71
+  of ``pclk``; sign-off's mean clock arrival 338.9 ps at SS, 256.7 at TT and 210.8 at FF, with a skew of
+  48.5 ps.
+* sdc: the items read, no_help, derate, period, uncertainty, input_delay, output_delay, driver and load
+  hold at the three corners in both modes; the periods are the design's targets (0.889 and 10 ns).
+* constrained: no input, output, clock pin or endpoint unconstrained in either mode; no loop cut
+  unmarked; every path between the clocks timed or bounded; ``presetn`` and ``rst_n`` timed by
+  ``set_max_delay`` alone; 113,897 endpoints timed.
+* exceptions: 21 exceptions over 488 endpoints, each with its reason, each matching paths, none a blanket
+  one.
+
+Every figure of the first run's other checks came out the same, to the digits printed: setup +20.3 ps and
+hold +11.7 ps, the drop of 1.69% and 2.42%, 164.2 mW, 0 opens, shorts and routing violations, 129,995
+markers in 13 unjudged rules, mutants 28 of 30 and 16 of 20, coverage 99.098% and 99.058%.
