@@ -21,25 +21,28 @@ ports, registers and integration rules in
 
 ## Targets and results
 
-The block is **not signed off**. The whole sign-off run on final-5, the
-layout of HEAD (RTL of 3393077, power grid of d4171a8), passed every check
-that it judged, timing in both modes at every corner, the static drop, LVS,
-DRC, routing, power, the bench, mutants and coverage among them. Its
-constraint audit, which the clocks, sdc, constrained and exceptions checks
-share, was stopped by its 120-minute time-out before its second pass over
-the ports ended, so the run's verdict is SIGNOFF FAIL with those four checks
-not judged; the configuration now gives every time-out three times as long.
-Open items stand in `signoff/pending` with their figures. Figures name the
-run that made them; runs are described in `runs/`, `runs/signoff_final5.rst`
-has the verdicts and worst paths, `runs/signoff.csv` the run's record, and
-`runs/power_grid.rst` the drop.
+The block is **not signed off**: no whole run has printed SIGNOFF PASS.
+The second whole sign-off run on final-5, the layout of HEAD (RTL of
+3393077, power grid of d4171a8), judged every check in both modes at every
+corner, and every item of every check passed: timing, the constraint audit
+(clocks, sdc, constrained, exceptions), the static drop, LVS, DRC, routing,
+power, the bench, mutants and coverage among them. Its verdict was SIGNOFF
+FAIL only because `signoff/pending` still listed the four audit checks as
+not judged, and nothing failed under those rows; they are removed since, and
+no whole run has been made with the list as it stands. What is still open
+stands in `signoff/pending` with its figure: the clock's insertion delay and
+the SRAM clock lead, both planned figures that the project's own latency
+check measures. Figures name the run that made them; runs are described in
+`runs/`, `runs/signoff_final5.rst` has both runs' verdicts and the worst
+paths, `runs/signoff.csv` the second run's record, `runs/power_grid.rst`
+the drop and `runs/clock_insertion.rst` the clock tree trials.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, SS 0.63 V 100 C | 889 ps | met in both modes at SS, TT and FF; worst +20.3 ps (func, SS, `m_cdready` into a clock gate enable) | sign-off on final-5 |
 | hold, both modes, every corner | 0 ps | met; worst +11.7 ps (FF, into an SRAM write-data pin) | sign-off on final-5 |
 | clock skew at SS | 80 ps | 58.1 ps (whole tree, from the free-running branch's first flop to core A's gated branch's last; 55.7 ps within one branch) | final-5, `make clock-latency` |
-| insertion delay at SS | 350 ps (planned) | 360.7 ps, a miss (331.1 ps on final-4, before the denser grid) | final-5, `make clock-latency` |
+| insertion delay at SS | 350 ps (planned) | 360.7 ps, a miss (331.1 ps on final-4, before the denser grid; 356.1 to 391.0 ps in the trials clock-1 to clock-3) | final-5 and `runs/clock_insertion.rst`, `make clock-latency` |
 | SRAM clock pins ahead of their writers | 20 to 30 ps (planned) | 4 of 24 outside, 15.4 to 29.2 ps | final-5, `make clock-latency` |
 | hold buffers | under 10% of cell area | 8.15% | final-5, `make cell-mix` |
 | SLVT cells | at most 25% | 0% | final-5, `make cell-mix` |
@@ -47,6 +50,7 @@ has the verdicts and worst paths, `runs/signoff.csv` the run's record, and
 | total power with SRAMs | (estimate) | 164.2 mW in sign-off's workload with the SRAMs at the stated 4 mW and 2 mW; 126.8 mW full load and 89.5 mW idle by `make idle-power` | sign-off and `make idle-power` on final-5 |
 | static IR drop per rail | 2.5% | 1.69% VDD, 2.42% VSS on final-5 (8.73% and 8.45% on final-4, before the denser grid) | sign-off on final-5 and final-4 |
 | DRC and LVS | clean | pass (DRC markers only in rules that stock blocks break; LVS traces metal and vias to the cells' pins, as the kit has no LVS deck) | sign-off on final-5 |
+| clocks and constraints | clean | pass in both modes: port skew 20.7 ps at SS in func mode (limit 44.45 ps), clock slew 31.8 ps at TT (60 ps), no unconstrained port or endpoint, 21 exceptions each with its reason and its paths | sign-off on final-5, second run |
 | write beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload` |
 | read beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload` |
 | vote latency | at most 5 cycles | 4 | bench `test=workload` |
@@ -75,13 +79,13 @@ constraints by mode, scan with 16 chains and a flush simulation of the routed
 netlist, the clock tree, routing, the ECO stage, the GDS and the hand-off
 views (`make views`), and the project's own checks in the table above.
 
-Open, with figures in `signoff/pending`: the clocks, sdc, constrained and exceptions checks,
-which final-5's whole run did not judge because its constraint audit
-reached its time-out (the early run in CI passes sdc, constrained and
-exceptions on the placed layout); the clock's insertion delay of 360.7 ps
-against the planned 350 ps, about 29 ps more than before the denser power
-grid; and 4 of 24 SRAM clock pins outside the 20-30 ps lead. Weaknesses of
-the bench are listed in [doc/verification.rst](doc/verification.rst).
+Open, with figures in `signoff/pending`: the clock's insertion delay of
+360.7 ps against the planned 350 ps (three clock tree trials and a grid
+trial did not bring it under 350 ps within the hold-buffer limit,
+`runs/clock_insertion.rst`), and 4 of 24 SRAM clock pins outside the
+20-30 ps lead. A whole sign-off run with the current pending list has not
+been made. Weaknesses of the bench are listed in
+[doc/verification.rst](doc/verification.rst).
 
 The RTL is frozen, and the outline with it: core 282.906 x 282.960 um, die
 293.706 x 293.760 um (`flow/config.mk`). Later RTL changes need a reason
@@ -110,9 +114,9 @@ the whole sign-off and then the project's own checks on the final layout:
 cell mix of hold buffers, SLVT cells and utilization, and idle power) and
 `make own-checks-fail`, in which each of them refuses a bad input. The
 layout takes about ten minutes from RTL to GDS on 8 threads here. A whole
-sign-off run takes over three hours, most of it in the constraint audit,
-which visits each of the 3,610 ports twice on one thread per mode; final-5's
-audit needed more than the 120 minutes that patience 2 gave it.
+sign-off run takes about three hours and twenty minutes here, most of it in
+the constraint audit, which traces every port twice on one thread per mode
+(from 12:19 to about 15:00 in final-5's second run, under patience 6).
 `make model` runs the two Murphi models (outside CI).
 
 ## Tools
