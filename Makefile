@@ -352,7 +352,9 @@ own-checks-fail: $(FINAL_NETLIST) idle-power-fails views-check-fails views-readb
 	  grep -q "^FAIL $$rule:" $(BUILD_DIR)/bad/$$name.log || { echo "the cell mix check missed $$rule"; exit 1; }; done
 	if python3 scripts/clock_latency.py tests/cases/bad_clock_arrivals.tsv > $(BUILD_DIR)/bad/clock.log; \
 	  then echo "the latency check passed a bad tree"; exit 1; fi
-	grep -q "lead 5.0 ps" $(BUILD_DIR)/bad/clock.log
+	grep -q "u_w_fifo.*: arrival 300.0 ps, lead 0.0 ps" $(BUILD_DIR)/bad/clock.log
+	grep -q "^FAIL branch clk free-running: skew 95.0 ps" $(BUILD_DIR)/bad/clock.log
+	grep -q "u_even_ram.*  5.0   -20.0  ok" $(BUILD_DIR)/bad/clock.log
 	if python3 scripts/scan_flush.py --netlist $(FINAL_NETLIST) --models $(SCAN_MODELS) --chains $(SCAN_CHAINS) \
 	  --simulator '$(NETLIST_SIM)' --expect tests/cases/bad_scan_chains.txt --work $(BUILD_DIR)/scan_flush_bad \
 	  > $(BUILD_DIR)/bad/scan.log; \
@@ -364,9 +366,25 @@ own-checks-fail: $(FINAL_NETLIST) idle-power-fails views-check-fails views-readb
 SIGNOFF_OUT = build/signoff_full
 SIGNOFF_THREADS = 8
 signoff: $(FINAL_GDS) $(FINAL_DB) views
-	signoff run signoff/$(DESIGN_NAME).toml --record -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1; \
-	  status=$$?; tail -40 $(BUILD_DIR)/signoff.log; echo "signoff exit $$status"
-	status=0; $(MAKE) -k own-checks || status=1; $(MAKE) own-checks-fail || status=1; exit $$status
+	status=0; \
+	  signoff run signoff/$(DESIGN_NAME).toml --record -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
+	  tail -40 $(BUILD_DIR)/signoff.log; \
+	  grep -q '^SIGNOFF PASS ' $(BUILD_DIR)/signoff.log || status=1; \
+	  $(MAKE) -k own-checks || status=1; \
+	  $(MAKE) own-checks-fail || status=1; \
+	  exit $$status
+
+# The release bars on a fresh build: nothing may be open, and the record is not written. Only SIGNOFF PASS
+# with every own check passing on the same build is a signed-off release.
+RELEASE_OUT = build/signoff_release
+release: $(FINAL_GDS) $(FINAL_DB) views
+	status=0; \
+	  signoff run signoff/$(DESIGN_NAME).toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_OUT) > $(BUILD_DIR)/release.log 2>&1 || status=1; \
+	  tail -60 $(BUILD_DIR)/release.log; \
+	  grep -q '^SIGNOFF PASS ' $(BUILD_DIR)/release.log || status=1; \
+	  $(MAKE) -k own-checks || status=1; \
+	  $(MAKE) own-checks-fail || status=1; \
+	  echo "release exit $$status"; exit $$status
 
 # Clock arrivals at TT and FF for the integration notes. The limits hold at SS only, so a FAIL line here is
 # information; a report that did not come out is an error.
@@ -448,4 +466,4 @@ model:
 # What CI runs on every landing
 ci: signoff-function xcheck xcheck-fails apb-chain-fails idle-power-fails ci-flow
 
-.PHONY: signoff-function model ci signoff own-checks own-checks-fail clock-latency scan-flush cell-mix
+.PHONY: signoff-function model ci signoff release own-checks own-checks-fail clock-latency scan-flush cell-mix

@@ -94,8 +94,15 @@ First review
      - SRAM clock pins are clocked 20 to 30 ps ahead of their write
        registers at every corner, which leaves at most two hold buffers an
        input.
-     - Latency report and hold-buffer area after the first clock tree
-       (not yet run)
+     - Latency report and hold-buffer area on the routed layout. On
+       final-6 the hold buffers are 8.82% of cell area, but the premise
+       did not hold: FIFO SRAMs inside the window need up to four buffers
+       on one bit, and core C's delay-line pair, at 18.3 and 18.6 ps,
+       needs none and keeps 31.9 ps of hold at FF. The window is withdrawn
+       as a pass criterion and kept as an aim of 25 ps. Hold and setup at
+       the SRAM pins are judged by sign-off, the buffers by the 10%
+       target, and each pin's insertion, skew and a positive lead by
+       ``make clock-latency``.
    * - DR-9
      - Core B's north-west SRAM is about 375 um of trunk from the south
        clock pin. Repeated RVT buffers at SS give about 376 ps, over the
@@ -103,7 +110,9 @@ First review
      - moderate
      - LVT clock buffers and gates, trunks on M5 to M7 with a non-default
        rule, and core B's SRAMs turned so their clock pins face south.
-     - Latency report at SS after the first clock tree (not yet run)
+     - ``make clock-latency`` on the routed layout. The LVT tree reached
+       360.7 ps on final-5, so final-6 has an SLVT tree and root gates, at
+       301.7 ps (``runs/clock_insertion.rst``).
 
 Second review
 -------------

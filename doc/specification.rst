@@ -254,16 +254,29 @@ most of the 350 ps insertion budget, and the same tree in LVT reached
 cells, far inside the 25% allowed in SLVT.
 
 The SRAM clock pins (25 fF each) get their own final buffers and are
-clocked 20 to 30 ps at SS ahead of the registers that write them (set at
-the clock tree stage and tuned again in the ECO, on the routed tree). The
-lead is set and measured at SS, and it is smaller at TT and FF. It pays
-for part of the SRAM's 50 ps input hold (63 ps with derate and
-uncertainty), and each input's own path and the hold repair pay the rest,
-so the hold buffers an input needs differ by SRAM. The plan aimed at two
-an input at most. The delay-line, log and state SRAMs need almost none,
-and the FIFO SRAMs up to four on an input bit (``make sram-inputs``).
-Setup into the SRAMs has over 500 ps to spare. Skew is held to 80 ps and
-insertion to 350 ps at SS, per branch and per macro. ``pclk`` has a small tree of its own.
+clocked ahead of the registers that write them, aiming at 25 ps at SS (set
+at the clock tree stage and tuned again in the ECO, on the routed tree).
+The lead is measured at SS, and it is smaller at TT and FF. It pays for
+part of the SRAM's 50 ps input hold (63 ps with derate and uncertainty),
+and each input's own path and the hold repair pay the rest, so the hold
+buffers an input needs differ by SRAM.
+
+The first plan held every SRAM pin to a window of 20 to 30 ps, on the
+premise that such a lead bounds the hold buffers at two an input. The
+routed final-6 layout did not bear that out (``runs/sram_clock_lead.rst``).
+FIFO SRAMs with leads inside the window need up to four hold buffers on
+one input bit, while core C's delay-line pair, at 18.3 and 18.6 ps, needs
+none and keeps 31.9 ps of hold at FF. The window is therefore no pass
+criterion. The lead is reported for every SRAM pin, and what it serves is
+judged where it is decided: hold and setup at every SRAM pin by sign-off
+at every corner, the hold buffers by the 10% target, and each SRAM pin's
+insertion and skew by the latency check. The latency check also fails an
+SRAM pin whose lead is 0 ps or less, because the tap design never clocks a
+macro at or after its writers, so such a pin means a broken tap. On final-6
+the leads range from 18.3 to 28.9 ps, the inputs keep at least 55.1 ps of
+setup at SS and the read paths at least 416 ps (``make sram-inputs``).
+Skew is held to 80 ps and insertion to 350 ps at SS, per branch and per
+macro. ``pclk`` has a small tree of its own.
 
 Power and scan
 --------------

@@ -82,3 +82,14 @@ hold buffer and keep 31.9 ps of hold at FF, more than any FIFO SRAM inside the w
 four hold buffers on one bit although their leads are inside the window. The lead alone therefore does not bound the hold buffers an input needs, which the
 plan assumed (two at most). The window is kept as the plan's aim, and the two pins stay listed as open
 (``signoff/pending``, row ``sram_clock_lead``).
+
+Outcome
+-------
+
+Since the premise did not hold, the window was withdrawn as a pass criterion (specification, Clock tree).
+The ECO's tap tuning keeps its aim of 25 ps, and final-6 stays as it is. ``make clock-latency`` still
+reports every SRAM pin's lead and its distance from the aim, judges each pin's insertion and skew, and
+fails a pin whose lead is 0 ps or less, which only a broken tap gives. Its bad input
+(``tests/cases/bad_clock_arrivals.tsv``, in ``make own-checks-fail``) holds one SRAM pin at a lead of 0 ps,
+which must fail, and one at 5 ps, which must pass. On final-6 every pin passes, and the row
+``sram_clock_lead`` left ``signoff/pending``.

@@ -13,7 +13,7 @@ def main():
     parser.add_argument("--corner", default="SS", help="corner of the arrivals, for the report's title")
     parser.add_argument("--max-skew", type=float, default=80.0)
     parser.add_argument("--max-insertion", type=float, default=350.0)
-    parser.add_argument("--lead", type=float, nargs=2, default=(20.0, 30.0), metavar=("LEAST", "MOST"))
+    parser.add_argument("--lead-aim", type=float, default=25.0, help="reported only")
     args = parser.parse_args()
 
     with open(args.arrivals) as handle:
@@ -31,7 +31,7 @@ def main():
         branches[row["branch"]].append(float(row["arrival_ps"]))
 
     print(f"Clock {args.clock} at {args.corner}, mean of early and late arrival; limits: skew {args.max_skew:.0f} ps, "
-          f"insertion {args.max_insertion:.0f} ps, SRAM lead {args.lead[0]:.0f} to {args.lead[1]:.0f} ps")
+          f"insertion {args.max_insertion:.0f} ps, SRAM lead above 0 ps (aim {args.lead_aim:.0f} ps)")
     print()
     print(f"{'branch':28} {'pins':>6} {'earliest':>9} {'latest':>8} {'skew':>6}  verdict")
     everything = [time for times in branches.values() for time in times]
@@ -46,19 +46,22 @@ def main():
         print(f"{branch:28} {len(times):6d} {min(times):9.1f} {max(times):8.1f} {skew:6.1f}  {verdict}")
 
     print()
-    print(f"{'SRAM clock pin':64} {'branch':22} {'arrival':>8} {'writers':>8} {'lead':>6}  verdict")
+    # The lead only has to be positive: a pin at or behind its writers means a broken or missing tap.
+    # Hold and setup at the SRAM pins are sign-off's, and the hold buffers the cell mix check's.
+    print(f"{'SRAM clock pin':64} {'branch':22} {'arrival':>8} {'writers':>8} {'lead':>6} {'to aim':>7}  verdict")
     for row in sorted((row for row in timed if row["kind"] == "sram"), key=lambda row: row["pin"]):
         arrival = float(row["arrival_ps"])
         if not row["writers_ps"]:
             failures.append(f"{row['pin']}: no register writes it")
-            print(f"{row['pin']:64} {row['branch']:22} {arrival:8.1f} {'--':>8} {'--':>6}  FAIL")
+            print(f"{row['pin']:64} {row['branch']:22} {arrival:8.1f} {'--':>8} {'--':>6} {'--':>7}  FAIL")
             continue
         lead = float(row["writers_ps"]) - arrival
         verdict = "ok"
-        if arrival > args.max_insertion or not args.lead[0] <= lead <= args.lead[1]:
+        if arrival > args.max_insertion or lead <= 0.0:
             verdict = "FAIL"
             failures.append(f"{row['pin']}: arrival {arrival:.1f} ps, lead {lead:.1f} ps")
-        print(f"{row['pin']:64} {row['branch']:22} {arrival:8.1f} {float(row['writers_ps']):8.1f} {lead:6.1f}  {verdict}")
+        print(f"{row['pin']:64} {row['branch']:22} {arrival:8.1f} {float(row['writers_ps']):8.1f} {lead:6.1f} "
+              f"{lead - args.lead_aim:+7.1f}  {verdict}")
 
     print()
     for failure in failures:

@@ -47,7 +47,7 @@ def leads(report):
     for line in open(report):
         fields = line.split()
         if fields and fields[0].endswith("/clk") and fields[-1] in ("ok", "FAIL"):
-            result[fields[0][:-len("/clk")].replace("\\", "")] = float(fields[-2])
+            result[fields[0][:-len("/clk")].replace("\\", "")] = float(fields[-3])
     if not result:
         sys.exit(f"{report}: no SRAM clock pins")
     return result
