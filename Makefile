@@ -221,11 +221,13 @@ include tools/power_sim.mk
 # Idle standard-cell power as a share of full load, from gate-level runs of the bench on the final layout
 POWER_DIR = build/power_share
 POWER_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(wildcard tb/macros/*.v)
+# Release 1.1 at TT: idle a fifth below release 1.0's 5.89 mW, full load no higher than its 44.07 mW
+POWER_BOUNDS = --max-idle-mw 4.7 --max-full-mw 44.07
 idle-power: $(FINAL_DB) $(FINAL_NETLIST)
 	mkdir -p $(POWER_DIR)
 	python3 scripts/power_share.py --netlist $(FINAL_NETLIST) --models $(POWER_MODELS) --layout $(FINAL_DB) \
 	  --spef $(FINAL_DIR)/$(DESIGN_NAME).spef --sdc $(FUNC_SDC) --simulator '$(POWER_SIM)' \
-	  --simulator-activity '$(POWER_SIM_ACTIVITY)' --router '$(POWER_LAYOUT)' --work $(POWER_DIR)/runs \
+	  --simulator-activity '$(POWER_SIM_ACTIVITY)' --router '$(POWER_LAYOUT)' --work $(POWER_DIR)/runs $(POWER_BOUNDS) \
 	  > $(POWER_DIR)/idle_power.rpt; status=$$?; cat $(POWER_DIR)/idle_power.rpt; exit $$status
 
 # The same check must refuse an idle run as busy as the workload, and a report whose pins lack activity
@@ -237,9 +239,29 @@ idle-power-fails:
 	if python3 scripts/power_share.py --reports tests/cases/bad_power_busy_idle.rpt tests/cases/bad_power_unannotated.rpt \
 	  > $(POWER_DIR)/bad_unannotated.log; then echo "the idle-power check passed an unannotated report"; exit 1; fi
 	grep -q "^FAIL annotation idle" $(POWER_DIR)/bad_unannotated.log
-	echo "the idle-power check refused both bad inputs"
+	if python3 scripts/power_share.py --reports tests/cases/bad_power_busy_idle.rpt tests/cases/bad_power_idle_high.rpt \
+	  $(POWER_BOUNDS) > $(POWER_DIR)/bad_idle_high.log; then echo "the idle-power check passed power above the bounds"; exit 1; fi
+	grep -q "^FAIL idle power: 5.19 mW, above 4.70 mW" $(POWER_DIR)/bad_idle_high.log
+	grep -q "^FAIL full-load power: 44.77 mW, above 44.07 mW" $(POWER_DIR)/bad_idle_high.log
+	! grep -q "^FAIL idle share" $(POWER_DIR)/bad_idle_high.log
+	echo "the idle-power check refused all three bad inputs"
 
 .PHONY: idle-power idle-power-fails
+
+# Where the power of the idle and workload runs goes: by group, clock branch, threshold voltage class and unit,
+# and the instances that toggle while idle. Reads the activity that idle-power wrote.
+power-breakdown: $(FINAL_DB) $(FINAL_NETLIST)
+	for run in idle workload; do \
+	  test -s $(POWER_DIR)/runs/$$run.pins.saif || { echo "no activity of the $$run run: make idle-power first"; exit 1; }; \
+	  LAYOUT=$(FINAL_DB) SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef ACTIVITY=$(POWER_DIR)/runs/$$run.pins.saif SCOPE=tmr_hub_tb/dut \
+	    INSTANCES=$(POWER_DIR)/$$run.instances.tsv $(RUN_LAYOUT) -log $(POWER_DIR)/$$run.breakdown.log \
+	    scripts/power_breakdown.tcl > /dev/null || exit 1; \
+	  grep -q '^INSTANCES WRITTEN' $(POWER_DIR)/$$run.breakdown.log || { echo "$$run: no instance power written"; exit 1; }; \
+	  ! grep -q '^INSTANCE MISSING' $(POWER_DIR)/$$run.breakdown.log || { echo "$$run: instances missing"; exit 1; }; done
+	python3 scripts/power_breakdown.py --run idle=$(POWER_DIR)/idle.instances.tsv --run workload=$(POWER_DIR)/workload.instances.tsv \
+	  --netlist $(FINAL_NETLIST) > $(POWER_DIR)/power_breakdown.rpt; status=$$?; cat $(POWER_DIR)/power_breakdown.rpt; exit $$status
+
+.PHONY: power-breakdown
 
 # Hand-off views for chip integration: the abstract, the pin order and a timing model a corner from the final
 # layout, the constraints of each mode, and copies of the GDS, netlist and parasitics. Each corner and each mode

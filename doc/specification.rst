@@ -297,6 +297,35 @@ synchronizer's first stage. Hold buffers stay under 10% of cell area, SLVT
 cells under 25% of cells, and idle standard-cell power (cores locked, no
 traffic) under 15% of full load.
 
+Power targets of release 1.1
+----------------------------
+
+Release 1.1 keeps the function, outline and pins of release 1.0 and lowers
+the standard-cell power, idle first, because the spacecraft's budget counts
+idle power and the hub spends most of its life locked and quiet. The
+figures are at TT, from the testbench's ``idle`` and ``workload`` runs on
+the final netlist (``make idle-power``), and they are estimates like every
+power figure here.
+
+=================================  ===========================  =========================
+figure                             release 1.1 target           release 1.0 (final-6)
+=================================  ===========================  =========================
+idle standard-cell power           at most 4.7 mW               5.89 mW
+full-load standard-cell power      at most 44.07 mW             44.07 mW
+idle share of full load            at most 15%                  13.4%
+leakage                            reported by class and unit   (``runs/power_recovery.rst``)
+=================================  ===========================  =========================
+
+Every target of release 1.0 still holds. These targets are the project's
+own and sit in ``make idle-power``, not in the sign-off limits.
+
+In the registers block the counters, log slots, log pointers and settings
+change only on an event, a pending slot, a log read or a register request,
+so they are clocked through a gate that opens only then. The ingress's
+grant history is clocked only while a change of grant is still moving
+through it, which it tracks with a count of the entries known to be equal.
+Both gates are forced open in shift and during reset.
+
 Verification
 ------------
 

@@ -11,6 +11,7 @@ module hub_csr
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   // register access from the APB slave
   input  logic req_valid,
@@ -128,11 +129,40 @@ module hub_csr
     end
   end
 
+  // Event clock
+  // Counters, log slots, log pointers and settings change only on an event, a
+  // pending slot, a log read or a request, so they are clocked only then. A slot
+  // that is not pending keeps a stale age, which is never read.
+  logic [SLOTS-1:0] pending;
+  logic [SLOTS-1:0] proposed;
+  logic log_read_issue;
+  logic event_enable;
+  logic event_clk;
+
+  assign event_enable = !rst_n
+                        || req_valid
+                        || log_read_issue
+                        || |voted_q
+                        || |disagree_q
+                        || |ready_fault_q
+                        || timeout_q
+                        || resync_done_q
+                        || state_mismatch_q
+                        || |pending
+                        || |proposed;
+
+  clock_gate u_event_gate (
+    .clk(clk),
+    .enable(event_enable),
+    .test_enable(test_mode),
+    .gclk(event_clk)
+  );
+
   // Resyncs and timeouts
   logic [15:0] resync_count;
   logic [15:0] timeout_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       resync_count <= '0;
     end else if (resync_done_q && resync_count != '1) begin
@@ -140,7 +170,7 @@ module hub_csr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       timeout_count <= '0;
     end else if (timeout_q && timeout_count != '1) begin
@@ -162,7 +192,7 @@ module hub_csr
 
   assign vote_sum = {1'b0, vote_count} + {30'b0, vote_beats};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       vote_count <= '0;
     end else if (vote_sum[32]) begin
@@ -185,7 +215,7 @@ module hub_csr
         assign hit = disagree_q[core] && disagree_channel_q == 3'(ch);
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge event_clk) begin
         if (!rst_n) begin
           flag_count[core*FLAG_CHANNELS+ch] <= '0;
         end else if (hit && flag_count[core*FLAG_CHANNELS+ch] != '1) begin
@@ -231,16 +261,13 @@ module hub_csr
   assign arrival_entry[SLOT_STATE] = '{3'd0, '0, mode_q, '0};
 
   // Slots
-  logic [SLOTS-1:0] pending;
   logic [2:0] age [SLOTS];
   slot_t slot [SLOTS];
-  logic [SLOTS-1:0] proposed;
   logic [SLOTS-1:0] consumed;
   logic [SLOTS-1:0] candidate;
   logic [SLOTS-1:0] choice;
   logic [SLOTS-1:0] load;
   logic [SLOTS-1:0] collide;
-  logic log_read_issue;
 
   // The slot to write is chosen a cycle ahead, to keep the comparisons off the
   // path into the SRAM. A log read in the write cycle postpones the write.
@@ -265,7 +292,7 @@ module hub_csr
   assign load = arrival & (~pending | consumed);
   assign collide = arrival & pending & ~consumed;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       pending <= '0;
       proposed <= '0;
@@ -275,7 +302,7 @@ module hub_csr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       if (load[k]) begin
         age[k] <= '0;
@@ -340,7 +367,7 @@ module hub_csr
   assign log_drop = take && log_full;
   assign log_pop = log_read_issue && log_read_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -366,7 +393,7 @@ module hub_csr
 
   assign drop_sum = {1'b0, drop_count} + {14'b0, drop_events};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       drop_count <= '0;
     end else if (drop_sum[16]) begin
@@ -485,7 +512,7 @@ module hub_csr
   assign log_read_start = !req_write && !log_empty && (req_addr == ADDR_LOGLO || req_addr == ADDR_LOGHI);
 
   // Settings
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       cores_run <= 1'b0;
       resync_enable <= 1'b1;

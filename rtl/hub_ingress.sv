@@ -12,6 +12,7 @@ module hub_ingress
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   // interconnect, inbound channels
   input  logic m_rvalid,
@@ -154,17 +155,56 @@ module hub_ingress
     end
   end
 
+  // History clock
+  // history_fill counts the leading entries known to equal entry 0. Once it covers
+  // the whole history, a shift with an unchanged grant changes nothing, so the
+  // history is clocked only while a grant change is still moving through it.
+  localparam int FILL_WIDTH = $clog2(HISTORY_DEPTH + 1);
+
+  logic [FILL_WIDTH-1:0] history_fill;
+  logic history_full;
+  logic grant_changed;
+  logic history_enable;
+  logic history_clk;
+
+  assign history_full = history_fill == FILL_WIDTH'(HISTORY_DEPTH);
+  assign grant_changed = bundle.grant != grant_history[0];
+  assign history_enable = !rst_n || grant_changed || !history_full;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_fill <= '0;
+    end else if (grant_changed) begin
+      history_fill <= FILL_WIDTH'(1);
+    end else if (!history_full) begin
+      history_fill <= history_fill + 1'b1;
+    end
+  end
+
+  clock_gate u_history_gate (
+    .clk(clk),
+    .enable(history_enable),
+    .test_enable(test_mode),
+    .gclk(history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     if (!rst_n) begin
       for (int k = 0; k < HISTORY_DEPTH; k++) begin
         grant_history[k] <= '0;
       end
-      slot_granted <= '0;
     end else begin
       grant_history[0] <= bundle.grant;
       for (int k = 1; k < HISTORY_DEPTH; k++) begin
         grant_history[k] <= grant_history[k-1];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_granted <= '0;
+    end else begin
       slot_granted <= history_tap;
     end
   end

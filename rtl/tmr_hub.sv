@@ -607,6 +607,7 @@ module tmr_hub
   hub_ingress u_ingress (
     .clk(clk),
     .rst_n(hub_rst_n),
+    .test_mode(test_mode),
     .m_rvalid(m_rvalid),
     .m_r({m_rid, m_rdata, m_rresp, m_rlast}),
     .m_rready(m_rready),
@@ -789,6 +790,7 @@ module tmr_hub
   hub_csr u_csr (
     .clk(clk),
     .rst_n(hub_rst_n),
+    .test_mode(test_mode),
     .req_valid(csr_req_valid),
     .req_write(csr_req_write),
     .req_addr(csr_req_addr),

@@ -254,6 +254,10 @@ def judge(args, reports, extras):
           f"{results['workload']['cells_mw']:.2f} mW, share {ratio:.1%} (limit {args.limit:.0%})")
     if ratio > args.limit:
         failed.append(f"idle share: {ratio:.1%} of full load, above {args.limit:.0%}")
+    if args.max_idle_mw is not None and results["idle"]["cells_mw"] > args.max_idle_mw:
+        failed.append(f"idle power: {results['idle']['cells_mw']:.2f} mW, above {args.max_idle_mw:.2f} mW")
+    if args.max_full_mw is not None and results["workload"]["cells_mw"] > args.max_full_mw:
+        failed.append(f"full-load power: {results['workload']['cells_mw']:.2f} mW, above {args.max_full_mw:.2f} mW")
 
     # Totals with the SRAMs, estimates only
     if all("srams" in extras.get(test, {}) for test in results):
@@ -270,7 +274,9 @@ def judge(args, reports, extras):
         print(f"FAIL {reason}")
     if failed:
         return 1
-    print(f"PASS idle standard-cell power {ratio:.1%} of full load")
+    bounds = "".join(f", {name} within {bound:.2f} mW" for name, bound in
+                     (("idle", args.max_idle_mw), ("full load", args.max_full_mw)) if bound is not None)
+    print(f"PASS idle standard-cell power {ratio:.1%} of full load{bounds}")
     return 0
 
 
@@ -288,6 +294,8 @@ def main():
     parser.add_argument("--router", help="router command prefix")
     parser.add_argument("--period-ns", default="0.889")
     parser.add_argument("--limit", type=float, default=0.15, help="idle share of full-load standard-cell power")
+    parser.add_argument("--max-idle-mw", type=float, help="idle standard-cell power at TT")
+    parser.add_argument("--max-full-mw", type=float, help="full-load standard-cell power at TT")
     parser.add_argument("--min-annotated", type=float, default=0.99, help="share of pins with activity of their own")
     parser.add_argument("--max-unknown", type=float, default=0.01, help="share of nets unknown in the window")
     parser.add_argument("--reports", nargs=2, metavar=("WORKLOAD", "IDLE"), help="judge two saved power reports")
