@@ -186,3 +186,43 @@ a directed run on the design as built.
        WACK.
      - ``test=second_fault`` (a CD burst cut by the quiesce, R and B
        arriving during it)
+
+Changes after release 1.0
+-------------------------
+
+Release 1.1 changes the clocking of the registers block and the ingress to
+lower idle power (``runs/power_recovery.rst``). The change was reviewed as
+the plan was, by working cases through it, and each case is covered by a run
+that was already in the testbench, which stays as it is for this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-16
+     - Locked and idle, the registers block's counters, log slots, log
+       pointers and settings and the ingress's 39-entry grant history are
+       clocked every cycle while holding their values: on final-6 1,379
+       flops of the free-running branch are clocked in the idle run, 384
+       of them the disagreement counters and 195 the grant history, and
+       idle power is 5.89 mW against release 1.1's 4.7 mW.
+     - moderate
+     - The registers block clocks them through a gate that opens for an
+       event at its inputs, a pending or proposed log slot, a log read, a
+       register request or reset. The grant history is clocked while a
+       count of the entries known to equal the newest one is below 39, or
+       the grant changes, or in reset. Both gates open in shift. Cases
+       worked through: an event and a register write in one cycle, a log
+       read with slots pending, a slot that stays pending while the log is
+       full, a grant change while the tap moves to a new offset, reset in
+       mid-traffic, and scan shift and capture.
+     - ``test=faults``, ``test=second_fault`` and ``test=handover``
+       (counters and log), ``test=resets`` (reset in mid-traffic),
+       ``test=workload`` and ``test=small_offsets`` (grants and credits at
+       every offset), ``test=idle``, the four-state reset check, the scan
+       flush and the flow's equivalence checks

@@ -122,9 +122,10 @@ foreach sram $srams {
 }
 
 set delays [llength [get_cells -quiet sram_clkdly_*]]
-# Tap moves are made in the first round of the first tuning only, since a far tap's wire and the load it
-# adds to its net are hard to foresee. Later rounds resize the buffer or add a delay buffer ahead of it,
-# which are measured in place.
+# Tap moves are made in the first tuning only, since a far tap's wire and the load it adds to its net are
+# hard to foresee. After its first round a pin moves only where no size or delay buffer at its present tap
+# comes within twice the tolerance. On power-1 core C's delay-line pair stayed 26 ps late at the fastest
+# size through every round, because the first round's move on their shared tap net went to another SRAM.
 for {set round 1} {$round <= $::env(SRAM_ECO_ROUNDS)} {incr round} {
     set changed {}
     set touched {}
@@ -153,10 +154,17 @@ for {set round 1} {$round <= $::env(SRAM_ECO_ROUNDS)} {incr round} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-        # Shifts: the present tap, a delay buffer where there is none yet, and in the first round other taps
+        # Shifts: the present tap, a delay buffer where there is none yet, and other taps where those fall short
+        set size_misses [size_misses $buffer $pin $target]
         set shifts [list [list $tap 0 0.0]]
         if {$head eq $buffer} { lappend shifts [list $tap 1 $::env(SRAM_DELAY_STEP)] }
-        if {$tap_moves && $round == 1 && abs($miss) > 2 * $tap_tolerance} {
+        set in_place 1e9
+        foreach shift $shifts {
+            dict for {size size_miss} $size_misses {
+                set in_place [expr {min($in_place, abs([lindex $shift 2] + $size_miss))}]
+            }
+        }
+        if {$tap_moves && abs($miss) > 2 * $tap_tolerance && ($round == 1 || $in_place > 2 * $tap_tolerance)} {
             foreach net [tree_nets [branch_root $tap]] {
                 if {$net eq $tap || [lsearch -exact $touched $net] >= 0} continue
                 set distance [net_distance $net $x $y]
@@ -168,7 +176,6 @@ for {set round 1} {$round <= $::env(SRAM_ECO_ROUNDS)} {incr round} {
         }
 
         # Best shift and size, from the misses of each size at the present tap; a change must gain 1 ps
-        set size_misses [size_misses $buffer $pin $target]
         set best [list $tap 0 [[$buffer getMaster] getName] [expr {abs($miss)}] $miss]
         foreach shift $shifts {
             lassign $shift net delayed offset

@@ -2,45 +2,8 @@
 # and group, for power_breakdown.py
 # Environment: LAYOUT, SPEF, ACTIVITY (pin-level SAIF), SCOPE (the hub's instance in it), INSTANCES (output)
 
-set platform $::env(PLATFORM_DIR)
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA} date {220122 211120 211120 211120} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_${date}.lib.gz
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-foreach macro $::env(MACROS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-read_db $::env(LAYOUT)
-
-read_sdc $::env(SDC_COMMON)
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
-
-read_saif -scope $::env(SCOPE) $::env(ACTIVITY)
-report_activity_annotation
-report_power -digits 4
-
-# Root gate of a clock net, or the clock port for the free-running part
-proc branch_of_net {net} {
-    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-        set bterms [$net getBTerms]
-        if {[llength $bterms]} { return "[[lindex $bterms 0] getName] free-running" }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return none }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_gate* [$inst getName]]} {
-            return [regsub {\.u_gate.*$} [$inst getName] ""]
-        }
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} { set input [$inst findITerm A] }
-        if {$input eq "NULL"} { return none }
-        set net [$input getNet]
-    }
-    return none
-}
+source [file join [file dirname [info script]] power_report.tcl]
+source [file join [file dirname [info script]] clock_branch.tcl]
 
 # Root gates and the trunk above them, whose sinks are root gates alone
 proc feeds_only_root_gates {net} {
