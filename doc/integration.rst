@@ -301,10 +301,11 @@ that breaks one of its rules is flagged as faulty and dropped.
 Open at hand-off
 ----------------
 
-The whole sign-off run on final-6 printed SIGNOFF PASS. The release bars
-have not been run yet. The SRAM clock pins lead their writers by 18.3 to
-28.9 ps at SS, against an aim of 25 ps; the lead is no pass criterion
-(specification, Clock tree). Sign-off's DRC ran on 180 of the
+Release 1.0 is signed off: the release run on final-6 (commit e64725b)
+printed SIGNOFF PASS at the release bars, and every own check passed on the
+same build. The SRAM clock pins lead their writers by 18.3 to 28.9 ps at
+SS, against an aim of 25 ps; the lead is no pass criterion (specification,
+Clock tree). Sign-off's DRC ran on 180 of the
 die's 900 windows and did not judge 129,805 markers in 13 rules that stock
 blocks break too. Its LVS traced metal and vias to the cells' pins, as the
 kit has no LVS deck.

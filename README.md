@@ -10,6 +10,13 @@ disagrees is dropped, the cluster runs on in dual mode, and the core is
 restored from the other two over its state port and rejoins the vote. The
 block is built flat in ASAP7 at 1.125 GHz with 24 SRAM macros.
 
+Release 1.0 is **signed off** at commit e64725b: `make release` from a fresh
+clone of that commit printed SIGNOFF PASS at the release bars (29 checks
+passed, 5 not applicable), and every own check passed on the same build
+(`runs/release_1_0.rst`). At this project's releases "signed off" means
+both: sign-off's `--release` verdict is SIGNOFF PASS, and every own check
+passes on the same build.
+
 ![layout](doc/layout.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
@@ -23,38 +30,37 @@ team in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The whole sign-off run on final-6, made by `make signoff` from a fresh clone
-of 17e35f7, printed **SIGNOFF PASS** (28 checks passed, 6 not applicable).
-The SRAM clock lead window of 20 to 30 ps that kept the block from being
-signed off is no longer a pass criterion (specification, Clock tree): the
-lead is an aim of 25 ps, reported for every SRAM pin, and the latency check
-fails a pin only at a lead of 0 ps or less. The block is signed off once
-`make release` gives SIGNOFF PASS at the release bars and every own check
-passes on the same build. That run has not been made yet.
+The figures come from final-6, the layout of 17e35f7 and e64725b (the same
+DEF), through two runs: the whole sign-off run with `--record` from a fresh
+clone of 17e35f7 (`runs/signoff_final6.rst`) and the release run from a fresh
+clone of e64725b (`runs/release_1_0.rst`). Both printed SIGNOFF PASS, and
+every figure below came out the same in both. The SRAM clock lead is an aim
+of 25 ps, reported for every SRAM pin, and the latency check fails a pin
+only at a lead of 0 ps or less (specification, Clock tree).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 889 ps | met in both modes at SS, TT and FF; worst +21.9 ps (func, SS, `m_cdready` into the CD skid's valid) | whole run on final-6 |
-| hold, both modes, every corner | 0 ps | met; worst +12.8 ps (FF, into an SRAM write-data pin) | whole run on final-6 |
-| clock skew at SS | 80 ps | 51.4 ps (whole tree; 9.8 to 51.4 ps within a branch) | final-6, `make clock-latency` |
-| insertion delay at SS | 350 ps | 301.7 ps (360.7 ps on final-5 with an LVT tree; five attempts in `runs/clock_insertion.rst`) | final-6, `make clock-latency` |
-| SRAM clock pins ahead of their writers | above 0 ps, aim 25 ps | 18.3 to 28.9 ps | final-6, `make clock-latency` |
-| hold buffers | under 10% of cell area | 8.82% | final-6, `make cell-mix` |
-| SLVT cells | at most 25% | 1.14% (the clock tree, its root gates, 546 clock gates and 7 SRAM tap buffers) | final-6, `make cell-mix` |
-| standard-cell idle power | at most 15% of full load | 13.4% (5.89 mW idle, 44.07 mW full load at TT) | final-6, `make idle-power` |
+| clock, SS 0.63 V 100 C | 889 ps | met in both modes at SS, TT and FF; worst +21.9 ps (func, SS, `m_cdready` into the CD skid's valid) | whole run and release run on final-6 |
+| hold, both modes, every corner | 0 ps | met; worst +12.8 ps (FF, into an SRAM write-data pin) | whole run and release run on final-6 |
+| clock skew at SS | 80 ps | 51.4 ps (whole tree; 9.8 to 51.4 ps within a branch) | release run on final-6, `make clock-latency` |
+| insertion delay at SS | 350 ps | 301.7 ps (360.7 ps on final-5 with an LVT tree; five attempts in `runs/clock_insertion.rst`) | release run on final-6, `make clock-latency` |
+| SRAM clock pins ahead of their writers | above 0 ps, aim 25 ps | 18.3 to 28.9 ps | release run on final-6, `make clock-latency` |
+| hold buffers | under 10% of cell area | 8.82% | release run on final-6, `make cell-mix` |
+| SLVT cells | at most 25% | 1.14% (the clock tree, its root gates, 546 clock gates and 7 SRAM tap buffers) | release run on final-6, `make cell-mix` |
+| standard-cell idle power | at most 15% of full load | 13.4% (5.89 mW idle, 44.07 mW full load at TT) | release run on final-6, `make idle-power` |
 | total power with SRAMs | (estimate) | 165.2 mW in sign-off's workload with the SRAMs at the stated 4 mW and 2 mW; 128.1 mW full load and 89.9 mW idle by `make idle-power` | whole run and `make idle-power` on final-6 |
-| static IR drop per rail | 2.5% | 1.72% VDD, 2.42% VSS (8.73% and 8.45% on final-4, before the denser grid) | whole run on final-6 |
-| DRC and LVS | clean | pass (129,805 DRC markers in 13 rules that stock blocks break, by rule in `runs/signoff_final6.rst`; LVS traces metal and vias to the cells' pins, as the kit has no LVS deck) | whole run on final-6 |
-| clocks and constraints | clean | pass in both modes: port skew 21.7 ps at SS in func mode (limit 44.45 ps), clock slew 31.6 ps at TT (60 ps), no unconstrained port or endpoint, 21 exceptions each with its reason and its paths | whole run on final-6 |
-| write beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, whole run |
-| read beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, whole run |
-| vote latency | at most 5 cycles | 4 | bench `test=workload`, whole run |
-| resynchronization | at most 2,500 cycles | 2,422 | bench `test=resync`, whole run |
+| static IR drop per rail | 2.5% | 1.72% VDD, 2.42% VSS (8.73% and 8.45% on final-4, before the denser grid) | whole run and release run on final-6 |
+| DRC and LVS | clean | pass (129,805 DRC markers in 13 rules that stock blocks break, by rule in `runs/signoff_final6.rst`; LVS traces metal and vias to the cells' pins, as the kit has no LVS deck) | whole run and release run on final-6 |
+| clocks and constraints | clean | pass in both modes: port skew 21.7 ps at SS in func mode (limit 44.45 ps), clock slew 31.6 ps at TT (60 ps), no unconstrained port or endpoint, 21 exceptions each with its reason and its paths | whole run and release run on final-6 |
+| write beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, whole run and release run |
+| read beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, whole run and release run |
+| vote latency | at most 5 cycles | 4 | bench `test=workload`, whole run and release run |
+| resynchronization | at most 2,500 cycles | 2,422 | bench `test=resync`, whole run and release run |
 | cells | planned 72,845 (the frozen netlist; 50,000 was the first estimate), at most 100,000 | 72,845 at synthesis (24,795 flops, 24 SRAMs, 1,541 clock gates); 102,973 instances routed, taps, fillers and decap cells aside | synthesis of 3393077; final-6 |
 | starting utilization | 53% | 53.0% at the floorplan, 57% placed, 59.0% routed | place-6, final-6 |
 | outline, fixed at RTL freeze | near square, at most 1:1.2; die at most 86,280 um2 | core 282.906 x 282.960 um, die 293.706 x 293.760 um (86,279 um2) | floorplan of the frozen netlist |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (28 of 30 and 16 of 20 by the twelve bench runs alone) | whole run; `runs/README.rst` |
-| coverage | 90% of lines and branches | 99.1% of lines, 99.1% of branches (97.07% and 97.33% by the twelve bench runs alone) | whole run; `doc/verification.rst` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (28 of 30 and 16 of 20 by the twelve bench runs alone) | whole run; release run (twelve runs) |
+| coverage | 90% of lines and branches | 99.1% of lines, 99.1% of branches (97.07% and 97.33% by the twelve bench runs alone) | whole run; release run (twelve runs) |
 
 final-6 is the layout of HEAD: the RTL of 3393077, the power grid of
 d4171a8 and the clock tree of SLVT buffers and root gates from the trial
@@ -74,18 +80,20 @@ a smaller one would bring the cell count nearer the first estimate of
 
 ## Status
 
-Closed: the specification and interface, both Murphi models with no open
-counterexample (`make model`, about two minutes), the full RTL with all 24
-SRAMs, the testbench with twelve runs and an extra bench of eleven more, the
-constraints by mode, scan with 16 chains and a flush simulation of the routed
-netlist, the clock tree (insertion 301.7 ps against 350 ps since the SLVT
-tree of final-6), routing, the ECO stage, the GDS, the hand-off views with
-their own check (`make views`), the integration notes and every target in
-the table above.
+Closed, each by the release run on final-6 (`runs/release_1_0.rst`) unless
+another run is named: every target in the table above, at every corner in
+both modes; the specification and interface; both Murphi models with no
+open counterexample (`make model`, about two minutes); the full RTL with all
+24 SRAMs; the testbench with twelve runs (and an extra bench of eleven
+more, counted in the whole run); the constraints by mode; scan with 16
+chains and a flush simulation of the routed netlist; the clock tree
+(insertion 301.7 ps against 350 ps); routing, the ECO stage and the GDS;
+the hand-off views with their own check (`make views`); and the
+integration notes.
 
-Open: the release run (`make release`), which has not been made yet.
-Weaknesses
-of the bench are listed in [doc/verification.rst](doc/verification.rst).
+Open: nothing is listed in `signoff/pending`. Weaknesses of the bench are
+listed in [doc/verification.rst](doc/verification.rst), among them the six
+mutants that survive.
 
 The RTL is frozen, and the outline with it: core 282.906 x 282.960 um, die
 293.706 x 293.760 um (`flow/config.mk`). Later RTL changes need a reason
@@ -95,19 +103,19 @@ because the idle-power check read 22.2% of full load (`runs/idle_power.rst`).
 
 ## Release 1.0
 
-Release 1.0 gives the figures of commit 17e35f7 and its layout final-6,
-from the whole run recorded in `runs/signoff_final6.rst`. The commits after
-it add documents, records, the report of the timing models' clock paths
-(`make model-clock`), the APB chains' bad case in CI (`make
-apb-chain-fails`) and one checksum function shared by the views' scripts
-(`make views` passed again on final-6 with it); none changes the RTL, the testbench, the constraints, the
-flow or the sign-off configuration. Sign-off's verdict on it is SIGNOFF
-PASS. The release bars (`make release`) have not been run on it yet.
+| item | release 1.0 |
+|---|---|
+| commit built by the release run | e64725b (RTL, testbench, constraints, flow and sign-off configuration of 17e35f7) |
+| layout | final-6 |
+| verdict | SIGNOFF PASS at the release bars: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| own checks on the same build | clock latency, scan flush, cell mix and idle power passed, and each refused its bad input |
+| thinnest margins | VSS drop 2.42% against 2.5%; hold +12.8 ps at FF into an SRAM write-data pin; setup +21.9 ps at SS on the `m_cdready` input path |
+| record | `runs/release_1_0.rst` |
 
-The hand-off views are built from a checkout by `make gds views`: the GDS,
-the abstract LEF, Liberty timing models at SS, TT and FF, the final netlist
-and SPEF, the constraints of both modes, the pin order file and a manifest
-of the commit and layout, in `build/flow/views`, checked by
+The hand-off views are built from a checkout of e64725b by `make gds views`:
+the GDS, the abstract LEF, Liberty timing models at SS, TT and FF, the
+final netlist and SPEF, the constraints of both modes, the pin order file
+and a manifest of the commit and layout, in `build/flow/views`, checked by
 `make views-check`. What they hold and how the SoC team uses them is in
 [doc/integration.rst](doc/integration.rst).
 
@@ -139,6 +147,10 @@ minutes from RTL to GDS on 8 threads here, and the views about three. The
 whole sign-off run on final-6 took 3 hours 7 minutes here (17:58 to 21:05),
 most of it in the constraint audit, which traces every port twice on one
 thread per mode; `make signoff` took 3 hours 23 minutes in all.
+`make release` does the same with sign-off's release bars (`--release`,
+which writes no record and needs an empty pending list) in
+`build/signoff_release`, and exits non-zero unless the verdict is SIGNOFF
+PASS and every own check passes; it took 3 hours 21 minutes on e64725b.
 Reports for the records: `make clock-corners` (clock arrivals at TT and
 FF), `make sram-inputs` (hold buffers and slacks at the SRAM inputs),
 `make model-clock` (the timing models' clock paths) and `make drc-markers`
