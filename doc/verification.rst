@@ -280,6 +280,14 @@ Known weaknesses
   within two cycles in a resync.
 * The flag and cycle counters are not run long enough to reach their high
   bits.
+* On release 1.1's RTL (``make ci`` on ed01bcb) the default draw catches 27
+  of 30 and 16 of 20, and the twelve runs cover 97.1% of lines and 97.4% of
+  branches. The new survivor is bit 3 of the grant history's fill count
+  inverted in its comparison with 39 (``rtl/hub_ingress.sv``). The count
+  then runs on to 47 before the history's gate closes, so the gate stays
+  open eight cycles longer after each grant change, which only power would
+  show. The testbench is held as it is for this release and has no power
+  check, so the survivor stays. No proof that it changes no port was run.
 * The APB chains of ``small_offsets`` have been seen to fail on one broken
   slave, the one that misses a held setup phase (``make apb-chain-fails``).
   No run shows the chains alone catching a slave that starts a held

@@ -27,17 +27,17 @@ unnamed cell takes the unit of the first named cell that it drives.
 
 By clock branch (mW):
 
-===================  =========  ===========  ============  =====  ========
-branch               registers  clock gates  tree buffers  idle   workload
-===================  =========  ===========  ============  =====  ========
-``clk`` free-running 7,826      476          245           5.770  12.868
-core group A gate    4,530      307          114           0.014  5.392
-core group B gate    4,530      307          81            0.013  5.119
-core group C gate    4,530      307          117           0.014  4.748
-tracker gate         731        1            35            0.003  1.628
-state engine gate    2,569      135          41            0.008  0.008
-``pclk``             79         3            8             0.022  0.022
-===================  =========  ===========  ============  =====  ========
+=====================  =========  ===========  ============  =====  ========
+branch                 registers  clock gates  tree buffers  idle   workload
+=====================  =========  ===========  ============  =====  ========
+``clk`` free-running   7,826      476          245           5.770  12.868
+core group A gate      4,530      307          114           0.014  5.392
+core group B gate      4,530      307          81            0.013  5.119
+core group C gate      4,530      307          117           0.014  4.748
+tracker gate           731        1            35            0.003  1.628
+state engine gate      2,569      135          41            0.008  0.008
+``pclk``               79         3            8             0.022  0.022
+=====================  =========  ===========  ============  =====  ========
 
 By threshold voltage class:
 
@@ -89,3 +89,76 @@ Each lever is chosen by its share of the idle power above:
    insertion under 350 ps.
 3. The free-running branch's leaf buffers (3.25 mW) are the next lever, if the first falls short: fewer
    or smaller leaves, or LVT leaves where insertion and skew allow.
+
+Results
+-------
+
+power-1 is the first layout of the new RTL, with the flow of release 1.0. power-2 is the same RTL with
+the ECO's SRAM tap rule widened (below), so only the ECO stage was run again. Both were built on the
+pinned 8 threads. The figures are from ``make idle-power``, ``make power-breakdown``, ``make
+clock-latency`` and ``make cell-mix`` on each layout. The slacks are the flow's own, from its final
+reports.
+
+=================================  ===============  ===============  ===============
+figure                             final-6 (1.0)    power-1          power-2
+=================================  ===============  ===============  ===============
+idle standard-cell power (TT)      5.89 mW          4.17 mW          4.17 mW
+full load (TT)                     44.07 mW         42.73 mW         42.52 mW
+idle share of full load            13.4%            9.8%             9.8%
+idle: registers                    1.88 mW          --               0.86 mW
+idle: clock tree buffers           3.60 mW          --               2.83 mW
+idle: clock gates                  0.36 mW          --               0.39 mW
+leakage, idle run                  0.102 mW         --               0.104 mW
+insertion delay at SS              301.7 ps         288.5 ps         288.5 ps
+skew at SS                         51.4 ps          58.8 ps          58.9 ps
+SRAM clock leads                   18.3 to 28.9 ps  -1.1 to 28.0 ps  -1.1 to 28.0 ps
+hold buffers                       8.82%            9.32%            7.83%
+SLVT cells                         1.14%            1.07%            1.11%
+setup, flow's final report (SS)    +11.9 ps         +20.7 ps         +20.8 ps
+hold, flow's final report (FF)     +15.1 ps         +15.1 ps         +15.0 ps
+=================================  ===============  ===============  ===============
+
+Idle power fell by 1.72 mW, 29%, to below the 4.7 mW target, and full load fell by 1.55 mW. Registers
+clocked in idle dropped from 1,379 to about 560, and the free-running branch's tree buffers from 245 to
+213. The largest idle items left are the voter's tree buffers (1.05 mW), the voter's 241 inferred clock
+gates (188 uW), the decoded wait of the core groups (136 uW) and the core-side port registers (79 uW).
+
+Leakage at TT in the idle run, before and after (uW):
+
+===========  ========  ========  ================  ========  ========
+class        final-6   power-2   unit              final-6   power-2
+===========  ========  ========  ================  ========  ========
+RVT          16.3      15.2      core group A      20.3      19.1
+LVT          18.3      24.9      core group B      18.5      20.2
+SLVT         67.2      63.9      core group C      20.9      21.5
+                                 voter             20.1      18.5
+                                 state engine      9.5       10.2
+                                 tracker           4.8       5.0
+                                 registers block   2.9       4.7
+                                 ingress           2.4       2.1
+                                 others            5.5       2.7
+===========  ========  ========  ================  ========  ========
+
+What failed
+-----------
+
+On both layouts the clock latency check fails on core C's delay-line pair: its SRAM clock pins arrive
+1.1 and 0.7 ps after the registers that write them (leads of -1.1 and -0.7 ps, against the check's bar
+of more than 0 ps and the aim of 25 ps). The new tree clocks those registers about 21 ps earlier than
+on final-6, while the pair's tap net stays where it was. The ECO gave their tap buffer its fastest size
+in every round, and the pair stayed 26 ps later than aimed. On power-1 the ECO moved taps in its first
+round only, and that round's move on the pair's shared tap net went to another SRAM. power-2 lets a pin
+move in later rounds where no size or delay buffer at its own tap comes within twice the tolerance, but
+no tree net within the ECO's reach of 30 um is early enough, so nothing moved. The row stays open in
+``signoff/pending`` with this cause. The next attempt should tap the pair from an earlier, farther net at
+the clock tree stage, where the reach is 120 um.
+
+Sign-off's slack and electrical checks on power-2 (``signoff run ... --only slack,electrical``) passed:
+setup +13.4 ps at SS (``m_awready`` into the voter's ``burst_count``), hold +8.9 ps at FF (a core B port
+register into its W SRAM's write data), 36 of 36 slack items and 13 of 13 electrical items. Against
+release 1.0 (+21.9 and +12.8 ps) both margins are thinner.
+
+``make ci`` on the RTL of ed01bcb passed: the bench's twelve runs, coverage (97.1% of lines, 97.4% of
+branches), mutants (27 of 30 and 16 of 20, with one new survivor listed in ``doc/verification.rst``),
+the four-state reset checks and the flow's equivalence checks. Not run yet on the 1.1 layout: the whole
+sign-off run with ``--record``, the release run, the scan flush, the drop analysis and the views.

@@ -15,7 +15,8 @@ clone of that commit printed SIGNOFF PASS at the release bars (29 checks
 passed, 5 not applicable), and every own check passed on the same build
 (`runs/release_1_0.rst`). At this project's releases "signed off" means
 both: sign-off's `--release` verdict is SIGNOFF PASS, and every own check
-passes on the same build.
+passes on the same build. HEAD carries the work on release 1.1, which
+lowers idle power and is not signed off yet (Release 1.1 below).
 
 ![layout](doc/layout.png)
 
@@ -62,7 +63,7 @@ only at a lead of 0 ps or less (specification, Clock tree).
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (28 of 30 and 16 of 20 by the twelve bench runs alone) | whole run; release run (twelve runs) |
 | coverage | 90% of lines and branches | 99.1% of lines, 99.1% of branches (97.07% and 97.33% by the twelve bench runs alone) | whole run; release run (twelve runs) |
 
-final-6 is the layout of HEAD: the RTL of 3393077, the power grid of
+final-6 is the layout of release 1.0: the RTL of 3393077, the power grid of
 d4171a8 and the clock tree of SLVT buffers and root gates from the trial
 clock-4 (`runs/clock_insertion.rst`). Figures name the run that made them.
 `runs/signoff_final6.rst` has the whole run's verdict lines, worst paths and
@@ -91,9 +92,13 @@ chains and a flush simulation of the routed netlist; the clock tree
 the hand-off views with their own check (`make views`); and the
 integration notes.
 
-Open: nothing is listed in `signoff/pending`. Weaknesses of the bench are
-listed in [doc/verification.rst](doc/verification.rst), among them the six
-mutants that survive.
+Open for release 1.1, in `signoff/pending`: on power-2, the layout of HEAD,
+the clock latency check fails on core C's two delay-line SRAM clock pins,
+which arrive 1.1 and 0.7 ps after the registers that write them
+(`runs/power_recovery.rst`). The whole sign-off run and the release run
+have not been made on the 1.1 layout. Weaknesses of the bench are listed in
+[doc/verification.rst](doc/verification.rst), among them the six mutants
+that survive.
 
 The RTL is frozen, and the outline with it: core 282.906 x 282.960 um, die
 293.706 x 293.760 um (`flow/config.mk`). Later RTL changes need a reason
@@ -119,6 +124,29 @@ and a manifest of the commit and layout, in `build/flow/views`, checked by
 `make views-check`. What they hold and how the SoC team uses them is in
 [doc/integration.rst](doc/integration.rst).
 
+## Release 1.1 (in progress)
+
+Release 1.1 keeps the function, outline and pins of 1.0 and lowers the
+standard-cell power, idle first (specification, Power targets of release
+1.1). The registers block's counters, log slots, pointers and settings and
+the ingress's grant history are now clocked only while they can change
+(DR-16 in [doc/design_review.rst](doc/design_review.rst)); where the power
+went before and what each change gained is in `runs/power_recovery.rst`.
+Release 1.0 stays buildable from e64725b.
+
+| figure | release 1.0 (final-6) | release 1.1 so far (power-2) |
+|---|---|---|
+| idle standard-cell power at TT (target 4.7 mW) | 5.89 mW, `make idle-power` in the release run | 4.17 mW, `make idle-power` on power-2 |
+| full load at TT (target at most 44.07 mW) | 44.07 mW, release run | 42.52 mW, power-2 |
+| leakage in the idle run | 0.102 mW, `make power-breakdown` on final-6 | 0.104 mW, `make power-breakdown` on power-2 |
+| total power with the SRAMs at the stated figures (estimate) | 165.2 mW in sign-off's workload, release run | not measured by sign-off yet; 126.5 mW full load by `make idle-power` on power-2 (128.1 mW on final-6) |
+| worst setup | +21.9 ps at SS, sign-off in the release run | +20.8 ps at SS, the flow's final report on power-2 (final-6: +11.9 ps there) |
+| worst hold | +12.8 ps at FF, sign-off in the release run | +15.0 ps at FF, the flow's final report on power-2 (final-6: +15.1 ps there) |
+| skew and insertion at SS | 51.4 ps and 301.7 ps, release run | 58.9 ps and 288.5 ps, `make clock-latency` on power-2 |
+| SRAM clock leads | 18.3 to 28.9 ps, release run | -1.1 to 28.0 ps, two pins failing, power-2 |
+| hold buffers and SLVT | 8.82% and 1.14%, release run | 7.83% and 1.11%, `make cell-mix` on power-2 |
+| IR drop per rail | 1.72% VDD, 2.42% VSS, release run | not measured yet |
+
 ## Test command
 
 CI runs `.ci/run`, which calls
@@ -141,7 +169,8 @@ views (`make views`, see [doc/integration.rst](doc/integration.rst)), runs
 the whole sign-off with `--record` on 8 threads and then the project's own
 checks on the final layout: `make own-checks` (clock latency per branch and
 SRAM, the scan flush, the cell mix of hold buffers, SLVT cells and
-utilization, and idle power) and `make own-checks-fail`, in which each of
+utilization, and idle power, with release 1.1's bounds of 4.7 mW idle and 44.07 mW full
+load) and `make own-checks-fail`, in which each of
 them and the views' check refuse a bad input. The layout takes about ten
 minutes from RTL to GDS on 8 threads here, and the views about three. The
 whole sign-off run on final-6 took 3 hours 7 minutes here (17:58 to 21:05),
