@@ -57,13 +57,13 @@ ROUTE_INPUTS = $(BUILD_DIR)/route.inputs
 FINAL_INPUTS = $(BUILD_DIR)/final.inputs
 
 $(CTS_INPUTS): $(PLACED_DEF) FORCE
-	$(call inputs_of,$(PLACED_DEF) flow/cts.tcl flow/sram_clocks.tcl flow/common.tcl flow/clock_cells.tcl $(FUNC_SDC) flow/config.mk)
+	$(call inputs_of,$(PLACED_DEF) flow/cts.tcl flow/sram_clocks.tcl flow/clock_nets.tcl flow/common.tcl flow/clock_cells.tcl $(FUNC_SDC) flow/config.mk)
 
 $(ROUTE_INPUTS): $(CTS_DB) FORCE
 	$(call inputs_of,$(CTS_DB) flow/route.tcl flow/common.tcl flow/clock_cells.tcl $(FUNC_SDC) flow/config.mk)
 
 $(FINAL_INPUTS): $(ROUTED_DB) FORCE
-	$(call inputs_of,$(ROUTED_DB) flow/eco.tcl flow/sram_clock_eco.tcl flow/common.tcl flow/clock_cells.tcl $(FUNC_SDC) flow/config.mk)
+	$(call inputs_of,$(ROUTED_DB) flow/eco.tcl flow/sram_clock_eco.tcl flow/clock_nets.tcl flow/common.tcl flow/clock_cells.tcl $(FUNC_SDC) flow/config.mk)
 
 include tools/tools.mk
 include tools/netlist_sim.mk

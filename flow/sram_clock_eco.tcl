@@ -4,6 +4,8 @@
 # that brings it nearest SRAM_CLOCK_LEAD ahead of its writing registers, on extracted parasitics, and the
 # nets that changed are routed again. Buffers keep their size and place.
 
+source [file join [file dirname [info script]] clock_nets.tcl]
+
 proc eco_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
@@ -14,23 +16,6 @@ proc driver_pin {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return [get_ports [$net getName]] }
     return [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-}
-
-# Nearest pin of a net to a point, in microns
-proc net_distance {net x y} {
-    set microns [[ord::get_db_block] getDbUnitsPerMicron]
-    set best 1e12
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        set best [expr {min($best, $distance)}]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        set best [expr {min($best, $distance)}]
-    }
-    return [expr {$best / double($microns)}]
 }
 
 # Top of a tap's branch: the output of its root gate, or the clock port's net

@@ -9,6 +9,8 @@ proc mid_arrival {pin} {
     return [expr {($early + $late) / 2.0}]
 }
 
+source [file join [file dirname [info script]] clock_nets.tcl]
+
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 proc pin_center {iterm} {
@@ -16,8 +18,9 @@ proc pin_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Nets of a branch down to its gates and registers, each with its driving pin
-proc branch_nets {root_name} {
+# Nets of a branch down to its gates and registers, each with its driving pin and the distance in microns
+# from the point x y to the nearest pin of the net: a tap joins a net's wire there, not at its driver
+proc branch_nets {root_name x y} {
     set block [ord::get_db_block]
     set root [$block findNet $root_name]
     if {$root eq "NULL"} { fail "clock net $root_name is gone after the tree" }
@@ -28,12 +31,10 @@ proc branch_nets {root_name} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             set pin [get_ports [$net getName]]
-            set place [pin_center [lindex [$net getBTerms] 0]]
         } else {
             set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-            set place [pin_center $driver]
         }
-        lappend found [list $net $pin $place]
+        lappend found [list $net $pin [net_distance $net $x $y]]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -45,7 +46,7 @@ proc branch_nets {root_name} {
 }
 
 set lead $::env(SRAM_CLOCK_LEAD)
-set reach [expr {$::env(SRAM_TAP_REACH) * [$block getDbUnitsPerMicron]}]
+set reach $::env(SRAM_TAP_REACH)
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 if {$buffer_master eq "NULL"} { fail "no cell $::env(SRAM_CLOCK_BUFFER)" }
 set_propagated_clock [all_clocks]
@@ -77,9 +78,8 @@ foreach sram [lsort [dict keys $sram_nets]] {
     set pin [[$block findInst $sram] findITerm clk]
     lassign [pin_center $pin] pin_x pin_y
     set candidates {}
-    foreach item [branch_nets [dict get $sram_nets $sram]] {
-        lassign $item net driver place
-        set distance [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
+    foreach item [branch_nets [dict get $sram_nets $sram] $pin_x $pin_y] {
+        lassign $item net driver distance
         set time [mid_arrival $driver]
         if {$time ne ""} { lappend candidates [list $net $time $distance] }
     }
