@@ -18,9 +18,8 @@ proc pin_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Nets of a branch down to its gates and registers, each with its driving pin and the distance in microns
-# from the point x y to the nearest pin of the net: a tap joins a net's wire there, not at its driver
-proc branch_nets {root_name x y} {
+# Nets of a branch down to its gates and registers, each with its driving pin
+proc branch_nets {root_name} {
     set block [ord::get_db_block]
     set root [$block findNet $root_name]
     if {$root eq "NULL"} { fail "clock net $root_name is gone after the tree" }
@@ -31,10 +30,12 @@ proc branch_nets {root_name x y} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             set pin [get_ports [$net getName]]
+            set place [pin_center [lindex [$net getBTerms] 0]]
         } else {
             set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+            set place [pin_center $driver]
         }
-        lappend found [list $net $pin [net_distance $net $x $y]]
+        lappend found [list $net $pin $place]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -46,7 +47,7 @@ proc branch_nets {root_name x y} {
 }
 
 set lead $::env(SRAM_CLOCK_LEAD)
-set reach $::env(SRAM_TAP_REACH)
+set reach [expr {$::env(SRAM_TAP_REACH) * [$block getDbUnitsPerMicron]}]
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 if {$buffer_master eq "NULL"} { fail "no cell $::env(SRAM_CLOCK_BUFFER)" }
 set_propagated_clock [all_clocks]
@@ -78,10 +79,11 @@ foreach sram [lsort [dict keys $sram_nets]] {
     set pin [[$block findInst $sram] findITerm clk]
     lassign [pin_center $pin] pin_x pin_y
     set candidates {}
-    foreach item [branch_nets [dict get $sram_nets $sram] $pin_x $pin_y] {
-        lassign $item net driver distance
+    foreach item [branch_nets [dict get $sram_nets $sram]] {
+        lassign $item net driver place
+        set distance [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
         set time [mid_arrival $driver]
-        if {$time ne ""} { lappend candidates [list $net $time $distance] }
+        if {$time ne ""} { lappend candidates [list $net $time $distance [net_distance $net $pin_x $pin_y]] }
     }
 
     set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$index"]
@@ -111,20 +113,39 @@ proc measure_sizes {} {
     }
 }
 
-# Tap and size that bring the pin nearest its target. Nets beyond the reach are taken only where no near
-# one exists.
-proc choose_taps {} {
+# Tap and size of a list of candidates that bring the pin nearest its target, with the miss
+proc best_tap {tap items} {
+    set best [list 1e9 NULL ""]
+    foreach item $items {
+        lassign $item net time
+        dict for {size delay} [dict get $tap delays] {
+            set miss [expr {abs($time + $delay - [dict get $tap target])}]
+            if {$miss < [lindex $best 0]} { set best [list $miss $net $size] }
+        }
+    }
+    return $best
+}
+
+# Tap and size that bring the pin nearest its target, among the nets whose driver lies within the reach.
+# Nets beyond the reach are taken only where no near one exists. Where the best of them misses by more
+# than twice the tolerance, nets that pass within the reach of the pin, by their nearest pin, are weighed
+# too: on power-2 core C's delay-line pair stayed 26 ps late behind the earliest net driven near it,
+# while an earlier net ran close by. Taking nets by their nearest pin for every SRAM (power-3) moved
+# most taps and raised hold buffers from 7.8% to 10.0% of cell area. The first choice, made before the
+# sizes' delays are measured, takes near nets only.
+proc choose_taps {{passing_nets 1}} {
     global taps reach
     dict for {sram tap} $taps {
-        set near [lmap item [dict get $tap candidates] { if {[lindex $item 2] <= $reach} { set item } else continue }]
-        if {![llength $near]} { set near [dict get $tap candidates] }
-        set best_miss 1e9
-        foreach item $near {
-            lassign $item net time distance
-            dict for {size delay} [dict get $tap delays] {
-                set miss [expr {abs($time + $delay - [dict get $tap target])}]
-                if {$miss < $best_miss} { lassign [list $miss $net $size] best_miss best best_size }
-            }
+        set candidates [dict get $tap candidates]
+        set near [lmap item $candidates { if {[lindex $item 2] <= $reach} { set item } else continue }]
+        if {![llength $near]} { set near $candidates }
+        lassign [best_tap $tap $near] best_miss best best_size
+        if {$passing_nets && $best_miss > 2 * $::env(SRAM_CLOCK_TOLERANCE)} {
+            set passing [lmap item $candidates {
+                if {[lindex $item 3] <= $::env(SRAM_TAP_REACH)} { set item } else continue
+            }]
+            lassign [best_tap $tap $passing] miss net size
+            if {$miss < $best_miss} { lassign [list $miss $net $size] best_miss best best_size }
         }
         set buffer [dict get $tap buffer]
         $buffer swapMaster [[ord::get_db] findMaster $best_size]
@@ -172,7 +193,7 @@ proc keep_best_taps {} {
     measure_taps
 }
 
-choose_taps
+choose_taps 0
 measure_sizes
 for {set round 1} {$round <= 3} {incr round} {
     choose_taps
