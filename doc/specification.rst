@@ -256,6 +256,10 @@ cells, far inside the 25% allowed in SLVT.
 The SRAM clock pins (25 fF each) get their own final buffers and are
 clocked ahead of the registers that write them, aiming at 25 ps at SS (set
 at the clock tree stage and tuned again in the ECO, on the routed tree).
+The clock tree stage taps each buffer from a net of the SRAM's branch whose
+driver lies within 120 um; where none of those comes within 8 ps of the
+aim, nets that pass within 120 um are weighed too
+(``runs/power_recovery.rst``, The delay-line pair's tap).
 The lead is measured at SS, and it is smaller at TT and FF. It pays for
 part of the SRAM's 50 ps input hold (63 ps with derate and uncertainty),
 and each input's own path and the hold repair pay the rest, so the hold

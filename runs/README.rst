@@ -43,6 +43,9 @@ final-6   102,973  3393077      ECO, GDS    11.9      0.0       15.1 (FF)   0   
 rel-1.0   102,973  3393077      sign-off    21.9      0.0       12.8 (FF)   0         0    47,215      release_1_0
 power-1   103,940  ca65b15      ECO, GDS    20.7      0.0       15.1 (FF)   --        --   --          power_recovery
 power-2   100,332  ed01bcb      ECO, GDS    20.8      0.0       15.0 (FF)   --        --   --          power_recovery
+power-3   105,432  e60a3bc      ECO         27.1      0.0       15.0 (FF)   --        --   --          power_recovery
+power-4   --       --           ECO         20.7      0.0       15.1 (FF)   --        --   --          power_recovery
+power-5   102,941  01bfacc      ECO, GDS    9.2       0.0       15.0 (FF)   --        --   --          power_recovery
 ========  =======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
 
 Cells from cts-1 on count every instance but taps and fillers, hold and clock buffers included, so they are
@@ -64,6 +67,8 @@ violations were not read into this table. clock-4 builds the clock tree of SLVT 
 with clusters of 40 um; final-6 is clock-4's flow committed and built on the pinned 8 threads, with
 clock-4's DEF byte for byte. rel-1.0 is the release run of e64725b, which rebuilt final-6's DEF byte for
 byte; its slacks are sign-off's (setup at SS, hold at FF). power-1 and power-2 are the first layouts of release 1.1's RTL;
-power-2 differs only in the ECO's SRAM tap rule, and only its ECO stage was run again. Their overflow,
+power-2 differs only in the ECO's SRAM tap rule, and only its ECO stage was run again. power-3 to power-5
+change how SRAM clock taps are chosen (``power_recovery``, The delay-line pair's tap): power-4's change to
+the ECO was not kept, so no commit rebuilds it, and power-5 is the release 1.1 layout. Their overflow,
 router violations and area were not read into this table. final-4 was built again from
 4a07015 on a new machine with the same figures, and its whole sign-off run is ``signoff_final4``.

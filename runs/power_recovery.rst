@@ -94,29 +94,29 @@ Results
 -------
 
 power-1 is the first layout of the new RTL, with the flow of release 1.0. power-2 is the same RTL with
-the ECO's SRAM tap rule widened (below), so only the ECO stage was run again. Both were built on the
-pinned 8 threads. The figures are from ``make idle-power``, ``make power-breakdown``, ``make
-clock-latency`` and ``make cell-mix`` on each layout. The slacks are the flow's own, from its final
-reports.
+the ECO's SRAM tap rule widened (next section), so only the ECO stage was run again. power-5 is the same RTL
+with the clock tree stage's tap rule of the next section. All were built on the pinned 8 threads. The
+figures are from ``make idle-power``, ``make power-breakdown``, ``make clock-latency`` and ``make
+cell-mix`` on each layout. The slacks are the flow's own, from its final reports.
 
-=================================  ===============  ===============  ===============
-figure                             final-6 (1.0)    power-1          power-2
-=================================  ===============  ===============  ===============
-idle standard-cell power (TT)      5.89 mW          4.17 mW          4.17 mW
-full load (TT)                     44.07 mW         42.73 mW         42.52 mW
-idle share of full load            13.4%            9.8%             9.8%
-idle: registers                    1.88 mW          --               0.86 mW
-idle: clock tree buffers           3.60 mW          --               2.83 mW
-idle: clock gates                  0.36 mW          --               0.39 mW
-leakage, idle run                  0.102 mW         --               0.104 mW
-insertion delay at SS              301.7 ps         288.5 ps         288.5 ps
-skew at SS                         51.4 ps          58.8 ps          58.9 ps
-SRAM clock leads                   18.3 to 28.9 ps  -1.1 to 28.0 ps  -1.1 to 28.0 ps
-hold buffers                       8.82%            9.32%            7.83%
-SLVT cells                         1.14%            1.07%            1.11%
-setup, flow's final report (SS)    +11.9 ps         +20.7 ps         +20.8 ps
-hold, flow's final report (FF)     +15.1 ps         +15.1 ps         +15.0 ps
-=================================  ===============  ===============  ===============
+=================================  ===============  ===============  ===============  ===============
+figure                             final-6 (1.0)    power-1          power-2          power-5
+=================================  ===============  ===============  ===============  ===============
+idle standard-cell power (TT)      5.89 mW          4.17 mW          4.17 mW          4.16 mW
+full load (TT)                     44.07 mW         42.73 mW         42.52 mW         42.56 mW
+idle share of full load            13.4%            9.8%             9.8%             9.8%
+idle: registers                    1.88 mW          --               0.86 mW          0.86 mW
+idle: clock tree buffers           3.60 mW          --               2.83 mW          2.82 mW
+idle: clock gates                  0.36 mW          --               0.39 mW          0.39 mW
+leakage, idle run                  0.102 mW         --               0.104 mW         0.105 mW
+insertion delay at SS              301.7 ps         288.5 ps         288.5 ps         293.8 ps
+skew at SS                         51.4 ps          58.8 ps          58.9 ps          60.0 ps
+SRAM clock leads                   18.3 to 28.9 ps  -1.1 to 28.0 ps  -1.1 to 28.0 ps  11.2 to 28.6 ps
+hold buffers                       8.82%            9.32%            7.83%            8.84%
+SLVT cells                         1.14%            1.07%            1.11%            1.08%
+setup, flow's final report (SS)    +11.9 ps         +20.7 ps         +20.8 ps         +9.2 ps
+hold, flow's final report (FF)     +15.1 ps         +15.1 ps         +15.0 ps         +15.0 ps
+=================================  ===============  ===============  ===============  ===============
 
 Idle power fell by 1.72 mW, 29%, to below the 4.7 mW target, and full load fell by 1.55 mW. Registers
 clocked in idle dropped from 1,379 to about 560, and the free-running branch's tree buffers from 245 to
@@ -125,33 +125,62 @@ gates (188 uW), the decoded wait of the core groups (136 uW) and the core-side p
 
 Leakage at TT in the idle run, before and after (uW):
 
-===========  ========  ========  ================  ========  ========
-class        final-6   power-2   unit              final-6   power-2
-===========  ========  ========  ================  ========  ========
-RVT          16.3      15.2      core group A      20.3      19.1
-LVT          18.3      24.9      core group B      18.5      20.2
-SLVT         67.2      63.9      core group C      20.9      21.5
-                                 voter             20.1      18.5
-                                 state engine      9.5       10.2
-                                 tracker           4.8       5.0
-                                 registers block   2.9       4.7
-                                 ingress           2.4       2.1
-                                 others            5.5       2.7
-===========  ========  ========  ================  ========  ========
+===========  ========  ========  ========  ================  ========  ========  ========
+class        final-6   power-2   power-5   unit              final-6   power-2   power-5
+===========  ========  ========  ========  ================  ========  ========  ========
+RVT          16.3      15.2      15.5      core group A      20.3      19.1      19.0
+LVT          18.3      24.9      25.5      core group B      18.5      20.2      20.3
+SLVT         67.2      63.9      63.6      core group C      20.9      21.5      21.6
+                                           voter             20.1      18.5      18.9
+                                           state engine      9.5       10.2      10.3
+                                           tracker           4.8       5.0       5.0
+                                           registers block   2.9       4.7       4.7
+                                           ingress           2.4       2.1       2.1
+                                           others            5.5       2.7       2.8
+===========  ========  ========  ========  ================  ========  ========  ========
 
-What failed
------------
+The delay-line pair's tap
+-------------------------
 
-On both layouts the clock latency check fails on core C's delay-line pair: its SRAM clock pins arrive
-1.1 and 0.7 ps after the registers that write them (leads of -1.1 and -0.7 ps, against the check's bar
-of more than 0 ps and the aim of 25 ps). The new tree clocks those registers about 21 ps earlier than
-on final-6, while the pair's tap net stays where it was. The ECO gave their tap buffer its fastest size
-in every round, and the pair stayed 26 ps later than aimed. On power-1 the ECO moved taps in its first
-round only, and that round's move on the pair's shared tap net went to another SRAM. power-2 lets a pin
-move in later rounds where no size or delay buffer at its own tap comes within twice the tolerance, but
-no tree net within the ECO's reach of 30 um is early enough, so nothing moved. The row stays open in
-``signoff/pending`` with this cause. The next attempt should tap the pair from an earlier, farther net at
-the clock tree stage, where the reach is 120 um.
+On power-1 and power-2 the clock latency check failed on core C's delay-line pair: its SRAM clock pins
+arrived 1.1 and 0.7 ps after the registers that write them (leads of -1.1 and -0.7 ps, against the
+check's bar of more than 0 ps and the aim of 25 ps). The new tree clocks those registers about 21 ps
+earlier than on final-6, while the pair's tap net stayed where it was. The ECO gave their tap buffer its
+fastest size in every round, and the pair stayed 26 ps later than aimed. On power-1 the ECO moved taps
+in its first round only, and that round's move on the pair's shared tap net went to another SRAM.
+power-2 let a pin move in later rounds where no size or delay buffer at its own tap comes within twice
+the tolerance, but no tree net within the ECO's reach of 30 um was early enough, so nothing moved.
+
+The clock tree stage chose the pair's tap among the nets whose driver lies within 120 um of the pin, and
+the earliest of those left it 23.5 ps late on placement estimates. An upper net of the same branch,
+driven from farther away, passes close to the pair. Three attempts followed, each from the clock tree
+stage or the ECO, on the pinned 8 threads:
+
+=======  ===========================================  ==================  ============  ==========
+run      change                                       delay-line leads    hold buffers  setup (SS)
+=======  ===========================================  ==================  ============  ==========
+power-3  clock tree stage: every net measured to its  27.3 and 25.8 ps    10.01%        +27.1 ps
+         nearest pin, not its driver (e60a3bc)
+power-4  ECO: a pin that no size or delay buffer      0.5 and -35.1 ps    --            +20.7 ps
+         brings within twice the tolerance looks for
+         a tap up to 120 um away (not kept)
+power-5  clock tree stage: nets measured to their     27.8 and 28.6 ps    8.84%         +9.2 ps
+         nearest pin are weighed only where the nets
+         driven near the pin miss by more than twice
+         the tolerance (01bfacc)
+=======  ===========================================  ==================  ============  ==========
+
+The setup figures are the flow's final reports. power-3 fixed the pair, but every SRAM then chose among
+more nets, most took upper nets at the clock tree stage, and the hold repair at the routing stage and
+in the ECO left 21,075 hold buffers, 10.01% of cell area against the target of 10%: most of the extra
+buffers sit on scan inputs of the core groups' FIFO registers. power-4 kept power-2's clock tree and
+let the ECO reach 120 um for a stuck pin. In its fifth round it moved the even SRAM of the pair to the
+upper net, and the rerouting of the old tap net left the odd one 35 ps later than before, which no size
+could recover; the change was not kept. power-5 chooses as power-2 did for every SRAM whose near nets
+serve, and weighs the passing nets only where they do not. Only core C's SRAMs chose again (its AW and
+delay-line SRAMs moved to the upper net, and the other three changed size); every other SRAM's tap and
+size is power-2's, as the clock tree stage printed them. power-5 is the release 1.1 layout. Its SRAM
+leads range from 11.2 ps (core C's AW SRAM) to 28.6 ps.
 
 Sign-off's slack and electrical checks on power-2 (``signoff run ... --only slack,electrical``) passed:
 setup +13.4 ps at SS (``m_awready`` into the voter's ``burst_count``), hold +8.9 ps at FF (a core B port
