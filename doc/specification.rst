@@ -279,6 +279,8 @@ SRAM pin whose lead is 0 ps or less, because the tap design never clocks a
 macro at or after its writers, so such a pin means a broken tap. On final-6
 the leads range from 18.3 to 28.9 ps, the inputs keep at least 55.1 ps of
 setup at SS and the read paths at least 416 ps (``make sram-inputs``).
+On power-5, the release 1.1 layout, they range from 11.2 to 28.6 ps, and
+the inputs keep at least 77.3 ps and the read paths at least 453.8 ps.
 Skew is held to 80 ps and insertion to 350 ps at SS, per branch and per
 macro. ``pclk`` has a small tree of its own.
 
