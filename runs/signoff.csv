@@ -8,16 +8,16 @@ tmr_hub,bench_resync_refill_cycles,2812
 tmr_hub,bench_resync_snoops_cycles,3566
 tmr_hub,bench_vote_latency_cycles,4
 tmr_hub,bench_write_beats_per_kcycle,1000
-tmr_hub,cell_area_um2,16801.4
+tmr_hub,cell_area_um2,16749.8
 tmr_hub,core_area_um2,80051.1
 tmr_hub,die_area_um2,86279.1
 tmr_hub,excepted_endpoints,488
 tmr_hub,exceptions,21
-tmr_hub,hold_slack_ns,0.012794
+tmr_hub,hold_slack_ns,0.006082
 tmr_hub,max_delays_ns,10.889
 tmr_hub,period_ns,0.889
-tmr_hub,power_mw,165.25
-tmr_hub,setup_slack_ns,0.021893
-tmr_hub,synth_cells,72845
-tmr_hub,timed_endpoints,113897
-tmr_hub,wire_length_um,1.22963e+06
+tmr_hub,power_mw,163.68
+tmr_hub,setup_slack_ns,0.023053
+tmr_hub,synth_cells,72853
+tmr_hub,timed_endpoints,113925
+tmr_hub,wire_length_um,1.22049e+06
