@@ -9,10 +9,15 @@ the west edge, core B's on the north edge and core C's on the east edge,
 the resets and the test pins share the south edge.
 
 Every figure on this page names the layout run that made it. The views
-described here are those of final-6, the layout with the RTL of 3393077
-the power grid of d4171a8 and the SLVT clock tree of clock-4
-(``runs/clock_insertion.rst``). A later layout brings views of its own, and
-its figures are then read again from its own runs.
+described here are those of power-5, the layout of release 1.1: the RTL of
+ca65b15, which clocks the registers block and the ingress's grant history
+only while they can change, with the power grid of d4171a8, the SLVT clock
+tree of clock-4 (``runs/clock_insertion.rst``) and the SRAM clock taps of
+01bfacc (``runs/power_recovery.rst``). The pins, their order and the
+outline are release 1.0's. Release 1.0's views are those of final-6, built
+from e64725b, and its figures are in this page at that commit. A later
+layout brings views of its own, and its figures are then read again from
+its own runs.
 
 Views
 -----
@@ -74,7 +79,7 @@ south      M5     ``sys_``, ``m_``, ``clk``, ``rst_n``                  x = 102.
 south      M5     ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` x = 248.4 to 288.2 um
 ========== ====== ===================================================== ======================
 
-Positions are from the die's lower left corner, as the abstract of final-6
+Positions are from the die's lower left corner, as the abstract of power-5
 gives them.
 
 The timing models leave out path exceptions that carry ``-through`` or
@@ -93,7 +98,7 @@ Clock
 One tree runs from the ``clk`` pin (south edge, x = 145.0 um) to every
 ``clk`` register and all 24 SRAM clock pins, and ``pclk`` has a small tree
 of its own from its pin at x = 57.6 um. The ``clk`` pin loads the top's
-tree with 6.9 fF at SS and 7.4 fF at FF (timing models of final-6, ``make
+tree with 4.5 fF at SS and 5.0 fF at FF (timing models of power-5, ``make
 model-clock``).
 
 The top balances its flops that face the hub to the mean clock arrival at
@@ -105,28 +110,28 @@ corner port registers,  port          every clock pin,      timing model, min an
        (ps)             farthest from (ps)                  rising, at a 20 ps
                         the mean (ps)                       slew (ps)
 ====== ================ ============= ===================== =====================
-SS     284.7            21.7          250.3 to 301.7        231.2 and 294.7
-TT     221.8            14.3          190.2 to 235.8        179.7 and 234.0
-FF     189.7            13.9          158.2 to 204.1        151.1 and 204.4
+SS     266.5            21.4          233.8 to 293.8        218.9 and 292.9
+TT     208.3            17.1          181.7 to 234.7        172.8 and 236.4
+FF     178.5            15.5          149.6 to 205.0        144.6 and 207.9
 ====== ================ ============= ===================== =====================
 
-The first two columns are from the whole sign-off run on final-6
-(``runs/signoff_final6.rst``), which holds every port register within
+The first two columns are from the whole sign-off run on power-5
+(``runs/signoff_power5.rst``), which holds every port register within
 44.45 ps (5% of the period) of the mean. The SS range of every clock pin is
-the project's latency check on final-6 (``make clock-latency``, mean of
-early and late arrival), whose skew is 51.4 ps against 80 ps and whose
-latest pin is at 301.7 ps against 350 ps. The TT and FF ranges come from
+the project's latency check on power-5 (``make clock-latency``, mean of
+early and late arrival), whose skew is 60.0 ps against 80 ps and whose
+latest pin is at 293.8 ps against 350 ps. The TT and FF ranges come from
 the same arrival script with the TT or FF cell libraries and the final
-SPEF (``make clock-corners``), with a skew of 45.6 and 45.9 ps. The last
+SPEF (``make clock-corners``), with a skew of 53.0 and 55.4 ps. The last
 column is read from the timing models that ``make views`` writes of
-final-6 (``make model-clock``). The models index these tables by the slew
+power-5 (``make model-clock``). The models index these tables by the slew
 at the pin, and the top's timing reads them at its own slew. The full
 latency report, per branch and per SRAM clock pin, is in
-``runs/clock_latency_final6.rst``.
+``runs/clock_latency_final6.rst`` for release 1.0 and in
+``runs/signoff_power5.rst`` for power-5.
 
-``pclk`` reaches its 71 port registers at a mean of 78.0 ps at SS, 59.4 ps
-at TT and 50.2 ps at FF, all within 4.3 ps of the mean (whole sign-off run
-on final-6).
+``pclk`` reaches its 71 port registers at a mean of 75.5 ps at SS, 56.7 ps at TT and 47.4 ps at FF (whole
+sign-off run on power-5).
 
 The budgets below leave nothing for skew between the top's flops and the
 mean arrival at the hub's port registers. A top flop whose clock arrives
@@ -166,9 +171,11 @@ its synchronizer's clock and has no hold check. In functional mode
 period.
 
 The block met its side in both modes at SS, TT and FF in the whole
-sign-off run on final-6. Its worst setup at SS, +21.9 ps, is an input path
-(``m_cdready`` into the CD skid's valid register), and its outputs keep
-+100.8 ps at SS. These margins are the block's own and not a reserve for the top.
+sign-off run on power-5. Its worst setup was +23.1 ps at SS, on a path
+inside the voter, and its worst hold +6.1 ps at FF, into an input of core
+B's W SRAM. From the output registers to the ports it kept at least
++152.7 ps of setup at SS and +48.7 ps of hold at FF. These margins are
+the block's own and not a reserve for the top.
 
 Resets and first access
 -----------------------
@@ -220,15 +227,15 @@ pins are timed in functional mode at 889 ps.
 
 ``test_mode`` opens the five root clock gates and holds both synchronized
 resets inactive. ``scan_en`` opens the 1,536 gates that synthesis inferred
-and selects the scan input of every flop. The 24,795 flops form 16 chains,
+and selects the scan input of every flop. The 24,801 flops form 16 chains,
 each linked from a flop's QN to the next flop's SI. Chains 0 to 14 hold the
-``clk`` flops, 1,647 or 1,648 each, and chain 15 the 79 ``pclk`` flops, so
+``clk`` flops, 1,648 or 1,649 each, and chain 15 the 79 ``pclk`` flops, so
 ``scan_in[15]`` and ``scan_out[15]`` count from ``pclk`` in shift. The
-counts are from the floorplan and placement logs of final-6. The SRAMs are
+counts are from the floorplan and placement logs of power-5. The SRAMs are
 not on the chains, and the block holds no memory test logic.
 
 Shift mode met setup and hold at SS, TT and FF in the whole sign-off run on
-final-6, and the scan flush on the routed netlist (``make
+power-5, and the scan flush on the routed netlist (``make
 scan-flush``) shifts a pattern through every chain.
 
 Supply
@@ -247,14 +254,14 @@ VDD    36     10.2, 60.6, 111.0, 161.4, 211.8, 262.2         25, 75, 125, 175, 2
 VSS    30     29.8, 80.2, 130.6, 181.0, 231.4, 281.8         50, 100, 150, 200, 250
 ====== ====== ============================================== ==============================
 
-The static drop of final-6, judged in its whole sign-off run with those
-points as ideal supplies and 165.2 mW in the block:
+The static drop of power-5, judged in its whole sign-off run with those
+points as ideal supplies and 163.7 mW in the block:
 
 ====== ======= ================ =========================================================
-rail   limit   final-6          worst point
+rail   limit   power-5          worst point
 ====== ======= ================ =========================================================
-VDD    2.5%    1.72% (12.0 mV)  clock buffer ``clkbuf_leaf_60_clk`` at (127.926, 268.11)
-VSS    2.5%    2.42% (17.0 mV)  core B's W SRAM at (108.525, 265.272)
+VDD    2.5%    1.67% (11.7 mV)  core C's AW SRAM at (271.681, 144.576)
+VSS    2.5%    2.40% (16.8 mV)  core B's W SRAM at (108.525, 265.272)
 ====== ======= ================ =========================================================
 
 The 2.5% is counted from the bumps. Static drops add, so whatever the SoC
@@ -262,10 +269,10 @@ drops between its supply and these bumps (package, bumps and its own grid)
 comes on top of the block's drop at every cell of the hub. The SoC's
 budget for its own side at the hub's bumps is therefore its chip-level
 limit less the block's 2.5%. For example, a chip that allows 5% a rail at
-the cells leaves 2.5% to the SoC's side at these bumps. final-6 leaves
-0.78% of the block's share unused on VDD and only 0.08% on VSS, so the SoC
-cannot borrow from it. At 165.2 mW and 0.7 V the block draws about
-236 mA, or about 6.6 mA a VDD bump and 7.9 mA a VSS bump on average. A
+the cells leaves 2.5% to the SoC's side at these bumps. power-5 leaves
+0.83% of the block's share unused on VDD and only 0.10% on VSS, so the SoC
+cannot borrow from it. At 163.7 mW and 0.7 V the block draws about
+234 mA, or about 6.5 mA a VDD bump and 7.8 mA a VSS bump on average. A
 different bump map, or SRAMs that draw more than their stated figures,
 needs the drop judged again.
 
@@ -275,11 +282,11 @@ Power
 ================================================ ========= =========== ==========================================
 figure                                           idle      full load   run
 ================================================ ========= =========== ==========================================
-standard cells, TT                               5.89 mW   44.07 mW    final-6, ``make idle-power``
-with every SRAM at its stated power              89.9 mW   128.1 mW    final-6, ``make idle-power``, estimate
-with the SRAMs' power scaled by clocked cycles    9.9 mW    120.1 mW    final-6, ``make idle-power``, estimate
-sign-off's workload, TT, ``func``                none      165.2 mW    whole sign-off run on final-6,
-                                                                       133.1 mW of it SRAMs, estimate
+standard cells, TT                               4.16 mW   42.56 mW    power-5, ``make idle-power``
+with every SRAM at its stated power              88.2 mW   126.6 mW    power-5, ``make idle-power``, estimate
+with the SRAMs' power scaled by clocked cycles    8.2 mW    118.6 mW    power-5, ``make idle-power``, estimate
+sign-off's workload, TT, ``func``                none      163.7 mW    whole sign-off run on power-5,
+                                                                       133.0 mW of it SRAMs, estimate
 ================================================ ========= =========== ==========================================
 
 Idle is the cores locked with no traffic, and full load the bench's
@@ -300,6 +307,17 @@ that breaks one of its rules is flagged as faulty and dropped.
 
 Open at hand-off
 ----------------
+
+Release 1.1 is signed off: the release run on power-5 (commit 26ccc4b)
+printed SIGNOFF PASS at the release bars, and every own check passed on the
+same build (``runs/release_1_1.rst``). Its thinnest margins are hold at FF
+into an input of core B's W SRAM (+6.1 ps, an estimate, since the SRAMs'
+timing views are typical only), the VSS drop (2.40% against 2.5%) and setup
+at SS inside the voter (+23.1 ps). The SRAM clock pins lead their writers
+by 11.2 to 28.6 ps at SS. Sign-off's DRC ran on 180 of the die's 900
+windows and did not judge 132,393 markers in 14 rules that stock blocks
+break too, among them 44 of GATE.S.1 in one row of power-5
+(``runs/signoff_power5.rst``, DRC markers by rule).
 
 Release 1.0 is signed off: the release run on final-6 (commit e64725b)
 printed SIGNOFF PASS at the release bars, and every own check passed on the

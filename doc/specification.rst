@@ -313,14 +313,17 @@ figures are at TT, from the testbench's ``idle`` and ``workload`` runs on
 the final netlist (``make idle-power``), and they are estimates like every
 power figure here.
 
-=================================  ===========================  =========================
-figure                             release 1.1 target           release 1.0 (final-6)
-=================================  ===========================  =========================
-idle standard-cell power           at most 4.7 mW               5.89 mW
-full-load standard-cell power      at most 44.07 mW             44.07 mW
-idle share of full load            at most 15%                  13.4%
-leakage                            reported by class and unit   (``runs/power_recovery.rst``)
-=================================  ===========================  =========================
+=================================  ===========================  ===========================  ===========================
+figure                             release 1.1 target           release 1.0 (final-6)        release 1.1 (power-5)
+=================================  ===========================  ===========================  ===========================
+idle standard-cell power           at most 4.7 mW               5.89 mW                      4.16 mW
+full-load standard-cell power      at most 44.07 mW             44.07 mW                     42.56 mW
+idle share of full load            at most 15%                  13.4%                        9.8%
+leakage                            reported by class and unit   ``runs/power_recovery.rst``  ``runs/power_recovery.rst``
+=================================  ===========================  ===========================  ===========================
+
+The measured figures are those of each release run (``runs/release_1_0.rst``,
+``runs/release_1_1.rst``).
 
 Every target of release 1.0 still holds. These targets are the project's
 own and sit in ``make idle-power``, not in the sign-off limits.

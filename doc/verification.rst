@@ -288,6 +288,9 @@ Known weaknesses
   open eight cycles longer after each grant change, which only power would
   show. The testbench is held as it is for this release and has no power
   check, so the survivor stays. No proof that it changes no port was run.
+  The whole sign-off run and the release run on power-5 drew the same 30
+  and 20 mutants and left the same seven survivors
+  (``runs/release_1_1.rst``).
 * The APB chains of ``small_offsets`` have been seen to fail on one broken
   slave, the one that misses a held setup phase (``make apb-chain-fails``).
   No run shows the chains alone catching a slave that starts a held

@@ -46,6 +46,8 @@ power-2   100,332  ed01bcb      ECO, GDS    20.8      0.0       15.0 (FF)   --  
 power-3   105,432  e60a3bc      ECO         27.1      0.0       15.0 (FF)   --        --   --          power_recovery
 power-4   --       --           ECO         20.7      0.0       15.1 (FF)   --        --   --          power_recovery
 power-5   102,941  01bfacc      ECO, GDS    9.2       0.0       15.0 (FF)   --        --   --          power_recovery
+rel-1.1   102,941  ca65b15      sign-off    23.1      0.0       6.1 (FF)    --        0    --          signoff_power5,
+                                                                                                       release_1_1
 ========  =======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
 
 Cells from cts-1 on count every instance but taps and fillers, hold and clock buffers included, so they are
@@ -70,5 +72,7 @@ byte; its slacks are sign-off's (setup at SS, hold at FF). power-1 and power-2 a
 power-2 differs only in the ECO's SRAM tap rule, and only its ECO stage was run again. power-3 to power-5
 change how SRAM clock taps are chosen (``power_recovery``, The delay-line pair's tap): power-4's change to
 the ECO was not kept, so no commit rebuilds it, and power-5 is the release 1.1 layout. Their overflow,
-router violations and area were not read into this table. final-4 was built again from
+router violations and area were not read into this table. rel-1.1 is the release run of 26ccc4b, which
+rebuilt power-5's DEF byte for byte, as the whole sign-off run of 7fb80e4 (``signoff_power5``) had; its
+slacks are sign-off's (setup at SS, hold at FF) and its DRC column is sign-off's router violations. final-4 was built again from
 4a07015 on a new machine with the same figures, and its whole sign-off run is ``signoff_final4``.

@@ -189,5 +189,11 @@ release 1.0 (+21.9 and +12.8 ps) both margins are thinner.
 
 ``make ci`` on the RTL of ed01bcb passed: the bench's twelve runs, coverage (97.1% of lines, 97.4% of
 branches), mutants (27 of 30 and 16 of 20, with one new survivor listed in ``doc/verification.rst``),
-the four-state reset checks and the flow's equivalence checks. Not run yet on the 1.1 layout: the whole
-sign-off run with ``--record``, the release run, the scan flush, the drop analysis and the views.
+the four-state reset checks and the flow's equivalence checks.
+
+On power-5 the whole sign-off run with ``--record`` (``make signoff`` from a fresh clone of 7fb80e4,
+``signoff_power5.rst``) and then the release run (``make release`` from a fresh clone of 26ccc4b,
+``release_1_1.rst``) both printed SIGNOFF PASS, with every own check passing on each build: setup +23.1 ps
+at SS (inside the voter), hold +6.1 ps at FF (an input of core B's W SRAM), drop 1.67% on VDD and 2.40% on
+VSS, 163.7 mW in sign-off's workload, the scan flush with no mismatch, and idle 4.16 mW against a full load
+of 42.56 mW. Hold at FF is thinner than release 1.0's +12.8 ps and still met.

@@ -15,10 +15,19 @@ clone of that commit printed SIGNOFF PASS at the release bars (29 checks
 passed, 5 not applicable), and every own check passed on the same build
 (`runs/release_1_0.rst`). At this project's releases "signed off" means
 both: sign-off's `--release` verdict is SIGNOFF PASS, and every own check
-passes on the same build. HEAD carries the work on release 1.1, which
-lowers idle power and is not signed off yet (Release 1.1 below).
+passes on the same build.
+
+Release 1.1, which lowers the standard-cell power (idle 4.16 mW against
+5.89 mW, full load 42.56 mW against 44.07 mW at TT), is **signed off** at
+commit 26ccc4b: `make release` from a fresh clone of that commit printed
+SIGNOFF PASS at the release bars (29 checks passed, 5 not applicable), and
+every own check passed on the same build (`runs/release_1_1.rst`; Release
+1.1 below).
 
 ![layout](doc/layout.png)
+
+The picture is power-5, the release 1.1 layout (`make layout-picture`);
+release 1.0's final-6 is drawn at e64725b.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and integration rules in
@@ -37,7 +46,8 @@ clone of 17e35f7 (`runs/signoff_final6.rst`) and the release run from a fresh
 clone of e64725b (`runs/release_1_0.rst`). Both printed SIGNOFF PASS, and
 every figure below came out the same in both. The SRAM clock lead is an aim
 of 25 ps, reported for every SRAM pin, and the latency check fails a pin
-only at a lead of 0 ps or less (specification, Clock tree).
+only at a lead of 0 ps or less (specification, Clock tree). Release 1.1's
+figures, from power-5, are in Release 1.1 below.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -92,19 +102,22 @@ chains and a flush simulation of the routed netlist; the clock tree
 the hand-off views with their own check (`make views`); and the
 integration notes.
 
-Open for release 1.1, in `signoff/pending`: on power-2, the layout of HEAD,
-the clock latency check fails on core C's two delay-line SRAM clock pins,
-which arrive 1.1 and 0.7 ps after the registers that write them
-(`runs/power_recovery.rst`). The whole sign-off run and the release run
-have not been made on the 1.1 layout. Weaknesses of the bench are listed in
-[doc/verification.rst](doc/verification.rst), among them the six mutants
-that survive.
+Release 1.1 is closed by its release run on power-5
+(`runs/release_1_1.rst`), after the whole sign-off run with `--record` on
+the same layout (`runs/signoff_power5.rst`); nothing is open in
+`signoff/pending`. Weaknesses of the bench are listed in
+[doc/verification.rst](doc/verification.rst), among them the mutants that
+survive: six on release 1.0's RTL and seven on release 1.1's.
 
 The RTL is frozen, and the outline with it: core 282.906 x 282.960 um, die
 293.706 x 293.760 um (`flow/config.mk`). Later RTL changes need a reason
-from a report, a review or a failing test. One has been made since: the
+from a report, a review or a failing test. Two have been made since: the
 core groups' payload registers load only with their handshake or valid,
-because the idle-power check read 22.2% of full load (`runs/idle_power.rst`).
+because the idle-power check read 22.2% of full load (`runs/idle_power.rst`);
+and, for release 1.1, the registers block and the ingress's grant history
+are clocked only while they can change, because the idle power breakdown
+of final-6 put most of the idle power in the free-running branch
+(`runs/power_recovery.rst`).
 
 ## Release 1.0
 
@@ -124,7 +137,7 @@ and a manifest of the commit and layout, in `build/flow/views`, checked by
 `make views-check`. What they hold and how the SoC team uses them is in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 keeps the function, outline and pins of 1.0 and lowers the
 standard-cell power, idle first (specification, Power targets of release
@@ -134,18 +147,34 @@ the ingress's grant history are now clocked only while they can change
 went before and what each change gained is in `runs/power_recovery.rst`.
 Release 1.0 stays buildable from e64725b.
 
-| figure | release 1.0 (final-6) | release 1.1 so far (power-2) |
+| item | release 1.1 |
+|---|---|
+| commit built by the release run | 26ccc4b (RTL of ca65b15, flow of 01bfacc; testbench, constraints and sign-off configuration of release 1.0) |
+| layout | power-5 |
+| verdict | SIGNOFF PASS at the release bars: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; the record of the whole run on power-5 (`runs/signoff_power5.rst`) agreed in all 22 figures |
+| own checks on the same build | clock latency, scan flush, cell mix and idle power (with the 4.7 mW and 44.07 mW bounds of release 1.1) passed, and each refused its bad input |
+| thinnest margins | hold +6.1 ps at FF into an input of core B's W SRAM; VSS drop 2.40% against 2.5%; setup +23.1 ps at SS inside the voter |
+| record | `runs/release_1_1.rst` |
+
+Release 1.0 against release 1.1, each figure from its release run unless
+another run is named (`runs/release_1_0.rst`, `runs/release_1_1.rst`):
+
+| figure | release 1.0 (final-6) | release 1.1 (power-5) |
 |---|---|---|
-| idle standard-cell power at TT (target 4.7 mW) | 5.89 mW, `make idle-power` in the release run | 4.17 mW, `make idle-power` on power-2 |
-| full load at TT (target at most 44.07 mW) | 44.07 mW, release run | 42.52 mW, power-2 |
-| leakage in the idle run | 0.102 mW, `make power-breakdown` on final-6 | 0.104 mW, `make power-breakdown` on power-2 |
-| total power with the SRAMs at the stated figures (estimate) | 165.2 mW in sign-off's workload, release run | not measured by sign-off yet; 126.5 mW full load by `make idle-power` on power-2 (128.1 mW on final-6) |
-| worst setup | +21.9 ps at SS, sign-off in the release run | +20.8 ps at SS, the flow's final report on power-2 (final-6: +11.9 ps there) |
-| worst hold | +12.8 ps at FF, sign-off in the release run | +15.0 ps at FF, the flow's final report on power-2 (final-6: +15.1 ps there) |
-| skew and insertion at SS | 51.4 ps and 301.7 ps, release run | 58.9 ps and 288.5 ps, `make clock-latency` on power-2 |
-| SRAM clock leads | 18.3 to 28.9 ps, release run | -1.1 to 28.0 ps, two pins failing, power-2 |
-| hold buffers and SLVT | 8.82% and 1.14%, release run | 7.83% and 1.11%, `make cell-mix` on power-2 |
-| IR drop per rail | 1.72% VDD, 2.42% VSS, release run | not measured yet |
+| idle standard-cell power at TT (target 4.7 mW) | 5.89 mW, `make idle-power` in the release run | 4.16 mW, `make idle-power` in the release run |
+| full load at TT (target at most 44.07 mW) | 44.07 mW, release run | 42.56 mW, release run |
+| leakage | 0.102 mW in the idle run, `make power-breakdown` on final-6; 3.2 mW with the SRAMs in sign-off's workload, whole run on final-6 | 0.105 mW in the idle run, `make power-breakdown` on power-5; 3.2 mW with the SRAMs in sign-off's workload, release run |
+| total power with the SRAMs at the stated figures (estimate) | 165.2 mW in sign-off's workload, release run | 163.7 mW in sign-off's workload, release run |
+| worst setup | +21.9 ps at SS, sign-off in the release run | +23.1 ps at SS, sign-off in the release run |
+| worst hold | +12.8 ps at FF, sign-off in the release run | +6.1 ps at FF, sign-off in the release run |
+| skew and insertion at SS | 51.4 ps and 301.7 ps, release run | 60.0 ps and 293.8 ps, release run |
+| SRAM clock leads | 18.3 to 28.9 ps, release run | 11.2 to 28.6 ps, release run |
+| hold buffers and SLVT | 8.82% and 1.14%, release run | 8.84% and 1.08%, release run |
+| IR drop per rail | 1.72% VDD, 2.42% VSS, release run | 1.67% VDD, 2.40% VSS, release run |
+
+Leakage by threshold voltage class and by unit, before and after, is in
+`runs/power_recovery.rst`. The hand-off views of release 1.1 are built from
+a checkout of 26ccc4b by `make gds views`, as for release 1.0.
 
 ## Test command
 
