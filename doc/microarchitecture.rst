@@ -271,10 +271,9 @@ for good: it sends no more requests, keeps the cores halted and clears
 once, at ``resync_start``, and writes to it also wait for its ``halted``.
 A tag beat counts as read in the cycle its request goes out, and a snoop
 accepted in that cycle marks the set. The two voting cores may answer with
-different latencies; an eight-beat queue lines the answers up. Without
-snoops a resync takes 2,438 cycles from ``resync_start`` to the release at
-a core with offset 32 (offsets 0/16/32, core A dropped), and every marked
-set adds 17.
+different latencies; an eight-beat queue lines the answers up. The length
+of a resync, and what marked sets and open snoops add to it, is derived in
+the specification, "Sizes and margins".
 
 1. Halt. ``halt`` is set in the bundle. The dropped core is held in reset
    (``dropped_core_reset``) for ``LINE_LATENCY`` + ``MAX_OFFSET`` + 2 cycles,

@@ -194,9 +194,11 @@ core with offset 32 and 16 cycles for it to halt (the testbench's core
 model), about 57 cycles; the drain with the snoop settle and the line wait,
 about 44; equalizing, 8; 2,240 beats at one a cycle; the final pass and
 pipeline, about 11; the restore wait, 40; and the release reaching the
-core with offset 32, 39. That is 2,438 cycles at the most, and the
-testbench measures 2,422, against the 2,500 allowed. Every set that a snoop
-marks adds 17 cycles.
+core with offset 32, 39. Without snoops that is 2,438 cycles at the most,
+and the testbench measures 2,422 (offsets 0/16/32, core A dropped), against
+the 2,500 allowed. Every set that a snoop marks adds 18 cycles, and a final
+pass that copies any set about 20 more. Snoops still open when the final
+pass begins add their wait, for which no figure is given.
 
 Floorplan
 ---------
