@@ -71,9 +71,10 @@ Interconnect port (``m_``)
 
 The ``m_`` port carries the same channels in the other direction: the hub
 drives AW, AR, W, CR, CD, ``m_rack`` and ``m_wack``, and receives R, B and AC.
-The signal names are those of the core port with ``m_`` in front. Except
-in a cycle where the CR vote fails, ``m_crresp`` is loaded only with a
-beat, so it does not change while ``m_crvalid`` is 0, in reset too.
+The signal names are those of the core port with ``m_`` in front.
+``m_crresp`` is loaded only with a beat, so it does not change while
+``m_crvalid`` is 0, in reset too. The exceptions are a cycle where the CR
+vote fails and the cycle the ``clk`` domain enters reset.
 
 APB slave
 ~~~~~~~~~
@@ -274,9 +275,10 @@ offset change                                   are empty until the phase ends. 
 Snoop to a line with an outstanding write       The hub orders neither: the snoop and the write pass through separate
                                                 pools and separate egress stalls, and the interconnect orders them as
                                                 ACE requires. The CR is the cores' voted answer.
-Two cores disagree in one cycle                 The hub cannot tell which copy is good. It quiesces the ``m_`` port and
-                                                asserts ``sys_reset_req``. One core disagreeing on several channels in
-                                                one cycle is one disagreement.
+Two cores disagree in one cycle                 The slot's bitwise majority is issued. The hub cannot tell which copy
+                                                is good, so it then quiesces the ``m_`` port and asserts
+                                                ``sys_reset_req``. One core disagreeing on several channels in one
+                                                cycle is one disagreement.
 A core disagrees in dual mode                   Quiesce, then ``sys_reset_req``.
 Log full                                        New entries are dropped and counted in LOGSTAT; the counters still
                                                 count.
@@ -288,8 +290,9 @@ APB access during a ``clk`` reset               Completes with ``apb_pslverr`` a
                                                 ``rst_n`` falls (synchronizer). From then every ready and valid at the
                                                 core and ``m_`` ports is 0 and every ``x_core_rst_n`` is 0. Settings return
                                                 to their reset values.
-``presetn`` alone                               The APB slave returns to idle. An access in flight completes in the
-                                                ``clk`` domain and its response is dropped. Voting goes on.
+``presetn`` alone                               The APB slave returns to idle. An access in flight may complete in the
+                                                ``clk`` domain or be dropped, and its response is dropped. Voting goes
+                                                on.
 First access after a reset ends                 Accepted, except that an APB access starting within two ``pclk``
                                                 cycles after the ``clk`` domain leaves reset can still complete with
                                                 ``apb_pslverr``, because the slave sees the reset through a
