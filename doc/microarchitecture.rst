@@ -328,9 +328,12 @@ address     name     access fields
 0x010       STATUS   RO     [1:0] mode, [6:4] vote mask, [9:8] lead, [12] sys_reset_req,
                             [13] sys_error
 0x014       RESYNCS  RO     [15:0] completed resyncs
-0x018       VOTES    RO     [31:0] voted beats, all channels
-0x020       FLAGS    RO     16-bit count at 0x020 + 4 (8 core + ch): ch 0 to 6 as
-                            ``hub_pkg``, ch 7 inbound-ready faults
+0x018       VOTES    RO     [31:0] voted beats: every handshake at the ``m_`` port on AW,
+                            AR, W, CR and CD and every ``m_rack`` and ``m_wack`` pulse,
+                            the quiesce's own beats included
+0x020       FLAGS    RO     16-bit count at 0x020 + 4 (8 core + ch), core 0 A, 1 B,
+                            2 C, ch 0 AW, 1 AR, 2 W, 3 CR, 4 CD, 5 RACK, 6 WACK,
+                            7 inbound-ready faults
 0x080       TIMEOUTS RO     [15:0] timeouts
 0x100       LOGSTAT  RO     [8:0] entries held, [31:16] entries dropped
 0x104       LOGLO    RO     low word of the oldest entry
@@ -340,16 +343,69 @@ address     name     access fields
 A write to OFFSET while ``cores_run`` is 1, or with an offset above 32,
 completes with ``apb_pslverr`` and changes nothing. Unused bits of CTRL,
 OFFSET and TIMEOUT are ignored on write. Unaligned addresses are unmapped.
-Counters saturate. FLAGS counts every flag, voting core or not.
+Counters saturate. FLAGS counts every flag, voting core or not. Every core
+flagged by the vote in a cycle counts once, on the lowest channel flagged in
+that cycle, so a core flagged on several channels counts on the lowest of
+them. An inbound-ready fault counts on channel 7 besides.
 
-Log. Each kind of event (vote disagreement, inbound-ready fault of a voting
-core, timeout, state mismatch) has one slot, and one entry a cycle is
-written, oldest first, ties in that order. An event whose slot is still
-full, and any event while the log is full, is dropped and counted in
-LOGSTAT[31:16]. For example, all four kinds in two consecutive cycles give
-five entries and three drops. ``cycle`` is a free-running counter, 0 at
-reset. A timeout is logged on channel 1 (read), 0 (write) or 3 (snoop), and
-a ready fault on channel 7. A log read has priority over writes.
+STATUS fields:
+
+============= ====== =====================================================
+field         bits   values
+============= ====== =====================================================
+mode          [1:0]  0 triple, 1 dual, 2 resync, 3 quiesce
+vote mask     [6:4]  1 for a voting core: bit 4 core A, bit 5 B, bit 6 C
+lead          [9:8]  0 core A, 1 core B, 2 core C
+sys_reset_req [12]   the port's value
+sys_error     [13]   the port's value
+============= ====== =====================================================
+
+In quiesce the vote mask keeps its last value, and so does the lead unless
+OFFSET is written.
+
+Log. The log holds 256 entries. Each kind of event (vote disagreement,
+inbound-ready fault of a voting core, timeout, state mismatch) has one
+slot, and one entry a cycle is written, oldest first, ties in that order.
+An event whose slot is still full, and any event while the log is full, is
+dropped and counted in LOGSTAT[31:16]. For example, all four kinds in two
+consecutive cycles give four entries and four drops, because every slot is
+still full when the second cycle's events arrive. A log read has priority
+over writes.
+
+======== ======= ==================================================================
+word     bits    field
+======== ======= ==================================================================
+LOGHI    [31:0]  cycle count of the event
+LOGLO    [31:29] channel, numbered as in FLAGS
+LOGLO    [28:26] cores, bit 26 core A, bit 27 B, bit 28 C
+LOGLO    [25:24] mode before the event, as in STATUS
+LOGLO    [23:18] ID
+LOGLO    [17:14] kind: 0 vote disagreement, 1 inbound-ready fault, 2 timeout,
+                 3 state mismatch
+LOGLO    [13:0]  0
+======== ======= ==================================================================
+
+A vote disagreement gives the flagged cores and the lowest flagged channel,
+with the beat's ID on AW and AR and 0 on the other channels. An
+inbound-ready fault is logged on channel 7 with the voting cores at fault
+and ID 0. A timeout is logged on channel 1 (read), 0 (write) or 3 (snoop)
+with the entry's ID (0 for a snoop) and no cores, and a state mismatch on
+channel 0 with no cores and ID 0.
+
+The cycle count is free running, 32 bits wide and wraps. It is 0 in the
+cycle before ``m_rready`` rises after a reset of the ``clk`` domain. The
+count of an entry names these cycles:
+
+* vote disagreement: the cycle in which the slot's voted beat enters its
+  ``m_`` output register. If that beat waits in the skid, or the vote
+  issues none, it is the cycle in which it would have entered a free
+  register.
+* inbound-ready fault: the cycle after the R, B or AC beat was at the
+  core's port with its ready at 0.
+* timeout: the cycle before the timeout sets ``sys_error`` in triple mode
+  or starts the quiesce in dual and resync mode.
+* state mismatch: four cycles after the later of the two differing answers
+  was at its ``x_st_rsp_valid``.
 
 APB timing. A register access takes 5 or 6 ``pclk`` cycles from setup to
 completion, and a refused access (partial strobes, or a ``clk`` reset seen
