@@ -217,8 +217,10 @@ entry is free.
 Timeouts. Every entry ages while valid. A shared prescaler ticks every
 ceil(``timeout_window``/8) cycles, and an entry times out after nine ticks,
 so a timeout comes after the window and at most about an eighth of it
-later. It raises ``timeout`` for one cycle with its kind (0 read, 1 write,
-2 snoop) and ID (0 for a snoop), and the entry is freed. The voter may send
+later. For a window of 8 or less, 0 included, the prescaler ticks every
+cycle, so an entry then times out after nine cycles. A timeout raises
+``timeout`` for one cycle with its kind (0 read, 1 write, 2 snoop) and ID
+(0 for a snoop), and the entry is freed. The voter may send
 a snoop's last CD beat before its CR, and the tracker keeps such early CD
 beats for the next CR with data. A core that alone misses a beat is caught by the vote first,
 so a timeout means that the majority or the interconnect is missing.
@@ -305,10 +307,12 @@ the specification, "Sizes and margins".
 State beats: 0 to 63 architectural registers, 64 + *s* the tags and states
 of set *s*, 192 + 16 *s* + *k* data beat *k* of set *s*.
 
-State port rule. Requests go to a core only while its registered
-``state_req_ready`` is 1. The core must keep ``st_req_ready`` at 1 from
-when it reports halted until ``x_halt_req`` falls, and it answers reads in
-order with ``st_rsp_valid``, with no backpressure.
+State port rule. A request is taken in every cycle ``x_st_req_valid`` is 1,
+and the hub sends one only if ``x_st_req_ready`` was 1 two cycles before,
+because requests go to a core only while its registered ``state_req_ready``
+is 1. The core must keep ``st_req_ready`` at 1 from when it reports halted
+until ``x_halt_req`` falls, and it answers reads in order with
+``st_rsp_valid``, with no backpressure.
 
 Registers
 ---------
@@ -339,6 +343,12 @@ address     name     access fields
 0x104       LOGLO    RO     low word of the oldest entry
 0x108       LOGHI    RO     high word of the oldest entry; the read removes it
 =========== ======== ====== =========================================================
+
+Clearing ``cores_run`` resets the three cores at once. It may be cleared
+only with no transaction, snoop or resynchronization open. Then OFFSET may
+be written and ``cores_run`` set again. With a transaction, snoop or
+resynchronization open the outcome is undefined. A core can then be flagged
+for a disagreement that no core made, and an acknowledgement can be lost.
 
 A write to OFFSET while ``cores_run`` is 1, or with an offset above 32,
 completes with ``apb_pslverr`` and changes nothing. Unused bits of CTRL,
