@@ -219,11 +219,19 @@ mode        ``test_mode`` ``scan_en`` clocks
 =========== ============= =========== =================================================
 functional  0             0           ``clk`` at 889 ps, ``pclk`` at 10 ns, asynchronous
 shift       1             1           both at 10 ns from the tester, in one phase
-capture     1             0           both from the tester
+capture     1             0           from the tester, ``clk`` and ``pclk`` pulsed in
+                                      separate capture cycles
 =========== ============= =========== =================================================
 
 The constraints have no capture mode of their own. The paths into the D
-pins are timed in functional mode at 889 ps.
+pins are timed in functional mode at 889 ps, except the crossings between
+``clk`` and ``pclk``, which are not timed for hold in any mode. The
+functional constraints cut hold between the two clocks, and the shift
+constraints cut it from the flops that launch the crossings. A pattern that
+pulses both clocks in one capture cycle can therefore capture the new value
+on the far side of a crossing, for example in the ``clk`` flops fed from
+the APB slave. To avoid this, capture pulses ``clk`` and ``pclk`` in
+separate cycles.
 
 ``test_mode`` opens the five root clock gates and holds both synchronized
 resets inactive. ``scan_en`` opens the 1,536 gates that synthesis inferred
