@@ -144,23 +144,18 @@ foreach {first second} [dict get $members core_b] {
     set x [expr {$x + 2 * $width + $channel}]
     set b_bottom $y
 }
-set b_span [list $core_left $x]
 if {![info exists b_bottom]} {
     set b_bottom $core_top
-    set b_span [list $core_left $core_right]
 }
 
 # Mismatch log SRAMs in the south-west corner beside the APB pins
 set log [dict get $members log]
 set log_top $core_bottom
-set log_right $core_left
 if {[llength $log]} {
     lassign [macro_size [lindex $log 0]] width height
     put [lindex $log 0] $core_left $core_bottom MY
-    set log_right [expr {$core_left + $width}]
     if {[llength $log] > 1} {
         put [lindex $log 1] [expr {$core_left + $width + $channel}] $core_bottom R0
-        set log_right [expr {$core_left + 2 * $width + $channel}]
     }
     set log_top [expr {$core_bottom + $height}]
 }
@@ -169,12 +164,11 @@ if {[llength $log]} {
 # Stacked SRAMs keep a gap between them: abutted, the pins at their corners could not be reached cleanly.
 proc column {names side low high} {
     global channel core_left core_right
-    if {![llength $names]} { return {} }
+    if {![llength $names]} { return }
     lassign [macro_size [lindex $names 0]] width height
     set count [expr {([llength $names] + 1) / 2}]
     set gap $::env(MACRO_STACK_GAP)
     set y [expr {($low + $high - $count * $height - ($count - 1) * $gap) / 2}]
-    set bottom $y
     if {$side eq "west"} {
         set outer_x $core_left
         set inner_x [expr {$core_left + $width + $channel}]
@@ -191,12 +185,11 @@ proc column {names side low high} {
         if {$inner ne ""} { put $inner $inner_x $y $inner_orientation }
         set y [expr {$y + $height + $gap}]
     }
-    return [list $bottom [expr {$y - $gap}]]
 }
 set low [expr {$log_top + $channel}]
 set high [expr {$b_bottom - $channel}]
-set a_span [column [dict get $members core_a] west $low $high]
-set c_span [column [dict get $members core_c] east $low $high]
+column [dict get $members core_a] west $low $high
+column [dict get $members core_c] east $low $high
 
 # State engine's staging SRAMs in the centre, two facing pairs
 set state [dict get $members state]
@@ -224,30 +217,21 @@ foreach name $placed {
 tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
     -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y) -row_min_width 14
 
-# Pins by prefix, each core's beside its SRAM group and the rest on the south edge
-proc ports_matching {pattern} {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName] }
-    }
-    return $found
+# Pins at their frozen places
+# The pin placer would move pins with every new netlist, and the SoC's floorplan is drawn against these:
+# each core's pins beside its SRAM group, the interconnect, APB, clock and scan pins on the south edge.
+set pin_file [open [file join [file dirname [info script]] frozen_pins.txt]]
+set pins_placed 0
+while {[gets $pin_file line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} { fail "frozen pin $name is not a port of the design" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    incr pins_placed
 }
-proc span {edge low high} {
-    return [format "%s:%.2f-%.2f" $edge $low $high]
-}
-set south_middle [expr {$die_width / 2}]
-if {![llength $a_span]} { set a_span [list $core_bottom $core_top] }
-if {![llength $c_span]} { set c_span [list $core_bottom $core_top] }
-set apb_end [expr {$log_right + 60}]
-set_io_pin_constraint -pin_names [ports_matching a_*] -region [span left {*}$a_span]
-set_io_pin_constraint -pin_names [ports_matching b_*] -region [span top {*}$b_span]
-set_io_pin_constraint -pin_names [ports_matching c_*] -region [span right {*}$c_span]
-set_io_pin_constraint -pin_names [concat [ports_matching apb_*] pclk presetn] -region [span bottom $log_right $apb_end]
-set_io_pin_constraint -pin_names {clk rst_n} -region [span bottom [expr {$south_middle - 2}] [expr {$south_middle + 2}]]
-set_io_pin_constraint -pin_names [concat [ports_matching m_*] [ports_matching sys_*]] \
-    -region [span bottom $apb_end [expr {$core_right - 40}]]
-set_io_pin_constraint -pin_names [concat [ports_matching scan_*] test_mode] -region [span bottom [expr {$core_right - 40}] $core_right]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+close $pin_file
+set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+if {$pins_placed != $signal_ports} { fail "$pins_placed frozen pins for $signal_ports signal ports" }
 
 # Power grid
 source $::env(PDN_TCL)
