@@ -131,14 +131,17 @@ module hub_delay_line
     end
   end
 
-  // Keep the clock until every bundle since the last event has left the line
+  // Keep the clock for LINE_LATENCY + MAX_OFFSET + 2 cycles after every event, whatever
+  // this core's offset. Every slot that any offset can read then holds the current
+  // bundle when the clock stops, so a read point moved back later (equalize_offsets, an
+  // OFFSET write) never lands on a bundle from before the stop.
   logic [COUNT_WIDTH-1:0] countdown;
 
   always_ff @(posedge gclk) begin
     if (!rst_n)
       countdown <= '0;
     else if (bundle_event)
-      countdown <= COUNT_WIDTH'(LINE_LATENCY + 2) + COUNT_WIDTH'(offset);
+      countdown <= COUNT_WIDTH'(LINE_LATENCY + 2 + MAX_OFFSET);
     else if (countdown != '0)
       countdown <= countdown - 1'b1;
   end
