@@ -117,7 +117,8 @@ module hub_tracker
   endfunction
 
   // Timeout prescaler. A tick comes every eighth of the window, rounded up, so nine
-  // ticks always span more than the window.
+  // ticks always span more than the window. A count above the reload value is left from
+  // a longer window, and it is cut to the new one at once.
   logic [PRESCALE_WIDTH-1:0] prescale;
   logic [PRESCALE_WIDTH-1:0] eighth;
   logic [PRESCALE_WIDTH-1:0] prescale_reload;
@@ -130,10 +131,10 @@ module hub_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prescale <= '0;
-    end else if (!tick) begin
-      prescale <= prescale - 1'b1;
-    end else begin
+    end else if (tick || prescale > prescale_reload) begin
       prescale <= prescale_reload;
+    end else begin
+      prescale <= prescale - 1'b1;
     end
   end
 
