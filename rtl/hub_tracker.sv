@@ -5,7 +5,7 @@
 // open entry of that ID. Snoops have a pool of their own, held in arrival order from
 // acceptance until the CR without data or the last CD beat. A shared prescaler ticks
 // every eighth of the timeout window, and an entry that has seen nine ticks is timed
-// out and released.
+// out once and then held, like any other, until its response or CR arrives.
 module hub_tracker
   import hub_pkg::*;
 (
@@ -58,6 +58,7 @@ module hub_tracker
   localparam int PRESCALE_WIDTH = TIMEOUT_WIDTH - 3;
   localparam int AGE_WIDTH = 4;
   localparam logic [AGE_WIDTH-1:0] AGE_EXPIRED = AGE_WIDTH'(9);
+  localparam logic [AGE_WIDTH-1:0] AGE_TIMED_OUT = AGE_WIDTH'(10);
   localparam logic [1:0] KIND_READ = 2'd0;
   localparam logic [1:0] KIND_WRITE = 2'd1;
   localparam logic [1:0] KIND_SNOOP = 2'd2;
@@ -304,9 +305,10 @@ module hub_tracker
     end
   end
 
-  // Entry state
-  assign rw_valid_next = (rw_valid & ~(rw_done | rw_timed_out)) | rw_take;
-  assign snoop_valid_next = (snoop_valid & ~(snoop_done | snoop_timed_out)) | snoop_take;
+  // Entry state. A timed-out entry stays valid, because AXI and ACE still owe its
+  // response, and the late response must free this entry and no newer one.
+  assign rw_valid_next = (rw_valid & ~rw_done) | rw_take;
+  assign snoop_valid_next = (snoop_valid & ~snoop_done) | snoop_take;
   assign snoop_wait_cr_next = (snoop_wait_cr & ~snoop_to_cd) | snoop_take;
 
   always_ff @(posedge clk) begin
@@ -330,7 +332,9 @@ module hub_tracker
     always_ff @(posedge clk) begin
       if (rw_take[i]) begin
         rw_age[i] <= '0;
-      end else if (tick && rw_valid[i] && rw_age[i] != AGE_EXPIRED) begin
+      end else if (rw_timed_out[i]) begin
+        rw_age[i] <= AGE_TIMED_OUT;
+      end else if (tick && rw_valid[i] && rw_age[i] < AGE_EXPIRED) begin
         rw_age[i] <= rw_age[i] + 1'b1;
       end
     end
@@ -347,7 +351,9 @@ module hub_tracker
     always_ff @(posedge clk) begin
       if (snoop_take[i]) begin
         snoop_age[i] <= '0;
-      end else if (tick && snoop_valid[i] && snoop_age[i] != AGE_EXPIRED) begin
+      end else if (snoop_timed_out[i]) begin
+        snoop_age[i] <= AGE_TIMED_OUT;
+      end else if (tick && snoop_valid[i] && snoop_age[i] < AGE_EXPIRED) begin
         snoop_age[i] <= snoop_age[i] + 1'b1;
       end
     end
