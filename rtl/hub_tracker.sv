@@ -5,7 +5,7 @@
 // open entry of that ID. Snoops have a pool of their own, held in arrival order from
 // acceptance until the CR without data or the last CD beat. A shared prescaler ticks
 // every eighth of the timeout window, and an entry that has seen nine ticks is timed
-// out once and then held, like any other, until its response or CR arrives.
+// out once, and then held until its own response, CR or last CD beat frees it.
 module hub_tracker
   import hub_pkg::*;
 (
@@ -400,18 +400,7 @@ module hub_tracker
                       || cr_issued
                       || cd_last_issued;
 
-  // Checks. A completion that arrives after its entry timed out finds no entry, so the
-  // checks stop at the first timeout.
-  logic timeout_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      timeout_seen <= 1'b0;
-    end else if (timeout) begin
-      timeout_seen <= 1'b1;
-    end
-  end
-
+  // Checks
   rw_alloc_not_full : assert property (@(posedge clk) disable iff (!rst_n)
     (ar_alloc || aw_alloc) |-> rw_free_one);
 
@@ -421,16 +410,16 @@ module hub_tracker
   snoop_alloc_not_full : assert property (@(posedge clk) disable iff (!rst_n)
     ac_event |-> !(&snoop_valid));
 
-  read_free_matches : assert property (@(posedge clk) disable iff (!rst_n || timeout_seen)
+  read_free_matches : assert property (@(posedge clk) disable iff (!rst_n)
     r_last_event |-> |read_match);
 
-  write_free_matches : assert property (@(posedge clk) disable iff (!rst_n || timeout_seen)
+  write_free_matches : assert property (@(posedge clk) disable iff (!rst_n)
     b_event |-> |write_match);
 
-  cr_free_matches : assert property (@(posedge clk) disable iff (!rst_n || timeout_seen)
+  cr_free_matches : assert property (@(posedge clk) disable iff (!rst_n)
     cr_issued |-> |snoop_candidates[0]);
 
-  cd_free_matches : assert property (@(posedge clk) disable iff (!rst_n || timeout_seen)
+  cd_free_matches : assert property (@(posedge clk) disable iff (!rst_n)
     cd_early |-> cd_ahead < snoops_awaiting_cr);
 
 endmodule
