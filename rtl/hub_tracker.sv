@@ -5,7 +5,7 @@
 // open entry of that ID. Snoops have a pool of their own, held in arrival order from
 // acceptance until the CR without data or the last CD beat. A shared prescaler ticks
 // every eighth of the timeout window, and an entry that has seen nine ticks is timed
-// out and released.
+// out once, and then held until its own response, CR or last CD beat frees it.
 module hub_tracker
   import hub_pkg::*;
 (
@@ -58,6 +58,7 @@ module hub_tracker
   localparam int PRESCALE_WIDTH = TIMEOUT_WIDTH - 3;
   localparam int AGE_WIDTH = 4;
   localparam logic [AGE_WIDTH-1:0] AGE_EXPIRED = AGE_WIDTH'(9);
+  localparam logic [AGE_WIDTH-1:0] AGE_TIMED_OUT = AGE_WIDTH'(10);
   localparam logic [1:0] KIND_READ = 2'd0;
   localparam logic [1:0] KIND_WRITE = 2'd1;
   localparam logic [1:0] KIND_SNOOP = 2'd2;
@@ -117,7 +118,8 @@ module hub_tracker
   endfunction
 
   // Timeout prescaler. A tick comes every eighth of the window, rounded up, so nine
-  // ticks always span more than the window.
+  // ticks always span more than the window. A count above the reload value is left from
+  // a longer window, and it is cut to the new one at once.
   logic [PRESCALE_WIDTH-1:0] prescale;
   logic [PRESCALE_WIDTH-1:0] eighth;
   logic [PRESCALE_WIDTH-1:0] prescale_reload;
@@ -130,10 +132,10 @@ module hub_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prescale <= '0;
-    end else if (!tick) begin
-      prescale <= prescale - 1'b1;
-    end else begin
+    end else if (tick || prescale > prescale_reload) begin
       prescale <= prescale_reload;
+    end else begin
+      prescale <= prescale - 1'b1;
     end
   end
 
@@ -303,9 +305,10 @@ module hub_tracker
     end
   end
 
-  // Entry state
-  assign rw_valid_next = (rw_valid & ~(rw_done | rw_timed_out)) | rw_take;
-  assign snoop_valid_next = (snoop_valid & ~(snoop_done | snoop_timed_out)) | snoop_take;
+  // Entry state. A timed-out entry stays valid, because AXI and ACE still owe its
+  // response, and the late response must free this entry and no newer one.
+  assign rw_valid_next = (rw_valid & ~rw_done) | rw_take;
+  assign snoop_valid_next = (snoop_valid & ~snoop_done) | snoop_take;
   assign snoop_wait_cr_next = (snoop_wait_cr & ~snoop_to_cd) | snoop_take;
 
   always_ff @(posedge clk) begin
@@ -329,7 +332,9 @@ module hub_tracker
     always_ff @(posedge clk) begin
       if (rw_take[i]) begin
         rw_age[i] <= '0;
-      end else if (tick && rw_valid[i] && rw_age[i] != AGE_EXPIRED) begin
+      end else if (rw_timed_out[i]) begin
+        rw_age[i] <= AGE_TIMED_OUT;
+      end else if (tick && rw_valid[i] && rw_age[i] < AGE_EXPIRED) begin
         rw_age[i] <= rw_age[i] + 1'b1;
       end
     end
@@ -346,7 +351,9 @@ module hub_tracker
     always_ff @(posedge clk) begin
       if (snoop_take[i]) begin
         snoop_age[i] <= '0;
-      end else if (tick && snoop_valid[i] && snoop_age[i] != AGE_EXPIRED) begin
+      end else if (snoop_timed_out[i]) begin
+        snoop_age[i] <= AGE_TIMED_OUT;
+      end else if (tick && snoop_valid[i] && snoop_age[i] < AGE_EXPIRED) begin
         snoop_age[i] <= snoop_age[i] + 1'b1;
       end
     end
@@ -393,18 +400,7 @@ module hub_tracker
                       || cr_issued
                       || cd_last_issued;
 
-  // Checks. A completion that arrives after its entry timed out finds no entry, so the
-  // checks stop at the first timeout.
-  logic timeout_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      timeout_seen <= 1'b0;
-    end else if (timeout) begin
-      timeout_seen <= 1'b1;
-    end
-  end
-
+  // Checks
   rw_alloc_not_full : assert property (@(posedge clk) disable iff (!rst_n)
     (ar_alloc || aw_alloc) |-> rw_free_one);
 
@@ -414,16 +410,16 @@ module hub_tracker
   snoop_alloc_not_full : assert property (@(posedge clk) disable iff (!rst_n)
     ac_event |-> !(&snoop_valid));
 
-  read_free_matches : assert property (@(posedge clk) disable iff (!rst_n || timeout_seen)
+  read_free_matches : assert property (@(posedge clk) disable iff (!rst_n)
     r_last_event |-> |read_match);
 
-  write_free_matches : assert property (@(posedge clk) disable iff (!rst_n || timeout_seen)
+  write_free_matches : assert property (@(posedge clk) disable iff (!rst_n)
     b_event |-> |write_match);
 
-  cr_free_matches : assert property (@(posedge clk) disable iff (!rst_n || timeout_seen)
+  cr_free_matches : assert property (@(posedge clk) disable iff (!rst_n)
     cr_issued |-> |snoop_candidates[0]);
 
-  cd_free_matches : assert property (@(posedge clk) disable iff (!rst_n || timeout_seen)
+  cd_free_matches : assert property (@(posedge clk) disable iff (!rst_n)
     cd_early |-> cd_ahead < snoops_awaiting_cr);
 
 endmodule
