@@ -2,8 +2,9 @@
 //
 // A voted beat goes straight into the output register when that register is free, the skid is
 // empty and the caller permits the load. Otherwise it waits in the skid, which hands out its
-// beats in order. The stall register is 1 whenever the skid holds a beat. While `drop` is 1 the
-// skid is emptied and the output register takes only the caller's fill beats.
+// beats in order. The stall register holds the core groups' release while the skid could not
+// take every beat already on its way. While `drop` is 1 the skid is emptied and the output
+// register takes only the caller's fill beats.
 module hub_skid
   import hub_pkg::*;
 #(
@@ -46,6 +47,8 @@ module hub_skid
   logic go;
   logic [1:0] count_beat;
   logic [1:0] count_none;
+  logic stall_before;
+  logic [1:0] in_flight;
 
   assign holding = count != 2'd0;
   assign full = count == 2'(SKID_DEPTH);
@@ -84,19 +87,24 @@ module hub_skid
 
   assign count_next = beat_valid ? count_beat : count_none;
 
-  // Two more beats can still arrive once the stall reaches the core groups (the one in the
-  // transport register and the one released in that cycle), so the stall rises as soon as the
-  // skid holds a beat and the third entry is never overrun.
+  // A release reaches the vote two cycles later, so the beats released in the last two cycles
+  // arrive whatever the stall says next. The stall rises only when those beats and one more
+  // could overrun the skid, so a W beat that waits a cycle for its AW does not hold the cores.
+  assign in_flight = {1'b0, ~stall} + {1'b0, ~stall_before};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       write_slot <= SKID_DEPTH'(1);
       read_slot <= SKID_DEPTH'(1);
       stall <= 1'b0;
+      stall_before <= 1'b0;
       m_valid <= 1'b0;
     end else begin
       count <= count_next;
-      stall <= beat_valid ? count_beat != 2'd0 : count_none != 2'd0;
+      stall <= beat_valid ? 3'(count_beat) + 3'(in_flight) >= 3'(SKID_DEPTH)
+                          : 3'(count_none) + 3'(in_flight) >= 3'(SKID_DEPTH);
+      stall_before <= stall;
       m_valid <= take | (m_valid & ~m_ready);
       if (drop) begin
         write_slot <= SKID_DEPTH'(1);
