@@ -39,6 +39,8 @@ module hub_tracker
   // status
   output logic rw_free_one,
   output logic rw_free_two,
+  output logic rw_free_three,
+  output logic rw_free_four,
   output logic rw_full,
   output logic rw_empty,
   output logic snoop_full,
@@ -105,6 +107,25 @@ module hub_tracker
       end
     end
     return two[0];
+  endfunction
+
+  // Number of set bits up to 7, as a tree
+  function automatic logic [2:0] count_to_seven(logic [RW_ENTRIES-1:0] bits);
+    logic [2:0] sum [2*RW_ENTRIES];
+    logic [3:0] pair;
+    for (int k = 0; k < 2 * RW_ENTRIES; k++) begin
+      sum[k] = k < RW_ENTRIES ? 3'(bits[k]) : 3'd0;
+    end
+    for (int width = RW_ENTRIES; width > 1; width = (width + 1) / 2) begin
+      for (int k = 0; k < (width + 1) / 2; k++) begin
+        pair = 4'(sum[2*k]) + 4'(sum[2*k+1]);
+        sum[k] = pair > 4'd7 ? 3'd7 : pair[2:0];
+      end
+      for (int k = (width + 1) / 2; k < width; k++) begin
+        sum[k] = 3'd0;
+      end
+    end
+    return sum[0];
   endfunction
 
   function automatic logic [SNOOP_COUNT_WIDTH-1:0] snoop_count(logic [SNOOP_ENTRIES-1:0] bits);
@@ -359,10 +380,34 @@ module hub_tracker
 
   assign snoop_used_next = snoop_count(snoop_valid_next);
 
+  // Three and four free entries, for AR and AW in one cycle. The count starts from the
+  // registered table less this cycle's allocations, and only the R and B releases of this
+  // cycle are added at the end, which keeps the inbound match off the count. An entry that
+  // times out is counted a cycle later.
+  logic [2:0] free_now;
+  logic [2:0] alloc_count;
+  logic [4:1] free_after_alloc;
+  logic read_released;
+  logic write_released;
+
+  assign free_now = count_to_seven(~rw_valid);
+  assign alloc_count = {2'b00, ar_alloc} + {2'b00, aw_alloc};
+
+  always_comb begin
+    for (int k = 1; k <= 4; k++) begin
+      free_after_alloc[k] = 4'(free_now) >= 4'(k) + 4'(alloc_count);
+    end
+  end
+
+  assign read_released = |(rw_done & ~rw_write);
+  assign write_released = |(rw_done & rw_write);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rw_free_one <= 1'b1;
       rw_free_two <= 1'b1;
+      rw_free_three <= 1'b1;
+      rw_free_four <= 1'b1;
       rw_empty <= 1'b1;
       snoop_full <= 1'b0;
       snoop_empty <= 1'b1;
@@ -370,6 +415,10 @@ module hub_tracker
     end else begin
       rw_free_one <= !(&rw_valid_next);
       rw_free_two <= at_least_two({{SNOOP_ENTRIES{1'b0}}, ~rw_valid_next});
+      rw_free_three <= free_after_alloc[3] | (free_after_alloc[2] & (read_released | write_released))
+                     | (free_after_alloc[1] & read_released & write_released);
+      rw_free_four <= free_after_alloc[4] | (free_after_alloc[3] & (read_released | write_released))
+                    | (free_after_alloc[2] & read_released & write_released);
       rw_empty <= !(|rw_valid_next);
       snoop_full <= snoop_used_next >= SNOOP_COUNT_WIDTH'(SNOOP_FULL_LEVEL);
       snoop_empty <= !(|snoop_valid_next);

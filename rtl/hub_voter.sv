@@ -42,6 +42,8 @@ module hub_voter
   output logic [ID_WIDTH-1:0] aw_alloc_id,
   input  logic rw_free_one,
   input  logic rw_free_two,
+  input  logic rw_free_three,
+  input  logic rw_free_four,
   input  logic [$clog2(SNOOP_ENTRIES+1)-1:0] snoops_awaiting_cr,
   output logic cr_issued,
   output logic cr_with_data,
@@ -311,8 +313,8 @@ module hub_voter
   logic ar_take;
   logic aw_take;
 
-  assign avail_two = rw_free_two & ~ar_alloc & ~aw_alloc;
-  assign avail_one = (rw_free_two & ~(ar_alloc & aw_alloc)) | (rw_free_one & ~ar_alloc & ~aw_alloc);
+  assign avail_two = rw_free_four | (rw_free_three & ~(ar_alloc & aw_alloc)) | (rw_free_two & ~ar_alloc & ~aw_alloc);
+  assign avail_one = rw_free_three | (rw_free_two & ~(ar_alloc & aw_alloc)) | (rw_free_one & ~ar_alloc & ~aw_alloc);
   assign ar_maybe = ar_holding | beat_maybe[CH_AR];
   assign aw_maybe = aw_holding | beat_maybe[CH_AW];
   assign ar_permit = ~quiesce & (avail_two | (avail_one & (read_turn | ~aw_maybe)));

@@ -539,6 +539,8 @@ module tmr_hub
   logic [ID_WIDTH-1:0] aw_alloc_id;
   logic rw_free_one;
   logic rw_free_two;
+  logic rw_free_three;
+  logic rw_free_four;
   logic rw_full;
   logic rw_empty;
   logic snoop_full;
@@ -665,6 +667,8 @@ module tmr_hub
     .aw_alloc_id(aw_alloc_id),
     .rw_free_one(rw_free_one),
     .rw_free_two(rw_free_two),
+    .rw_free_three(rw_free_three),
+    .rw_free_four(rw_free_four),
     .snoops_awaiting_cr(snoops_awaiting_cr),
     .cr_issued(cr_issued),
     .cr_with_data(cr_with_data),
@@ -708,6 +712,8 @@ module tmr_hub
     .timeout_window(timeout_window),
     .rw_free_one(rw_free_one),
     .rw_free_two(rw_free_two),
+    .rw_free_three(rw_free_three),
+    .rw_free_four(rw_free_four),
     .rw_full(rw_full),
     .rw_empty(rw_empty),
     .snoop_full(snoop_full),
