@@ -381,9 +381,9 @@ module hub_tracker
   assign snoop_used_next = snoop_count(snoop_valid_next);
 
   // Three and four free entries, for AR and AW in one cycle. The count starts from the
-  // registered table less this cycle's allocations, and only the R and B releases of this
-  // cycle are added at the end, which keeps the inbound match off the count. An entry that
-  // times out is counted a cycle later.
+  // registered table less this cycle's allocations, and the R and B releases of this cycle are
+  // added at the end from the ID matches, ahead of the age order. An entry that times out is
+  // counted a cycle later.
   logic [2:0] free_now;
   logic [2:0] alloc_count;
   logic [4:1] free_after_alloc;
@@ -399,8 +399,8 @@ module hub_tracker
     end
   end
 
-  assign read_released = |(rw_done & ~rw_write);
-  assign write_released = |(rw_done & rw_write);
+  assign read_released = r_last_event & |read_match;
+  assign write_released = b_event & |write_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
