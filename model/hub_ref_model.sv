@@ -19,6 +19,7 @@ module hub_ref_model
     logic [PAYLOAD_WIDTH-1:0] payload;
     longint latest;
     logic optional;
+    logic bound;
   } expected_t;
 
   typedef struct {
@@ -116,6 +117,10 @@ module hub_ref_model
 
   function automatic longint expected_latest(input int ch);
     return expected[ch][expected_head[ch] % EXPECTED_DEPTH].latest;
+  endfunction
+
+  function automatic logic expected_bound(input int ch);
+    return expected[ch][expected_head[ch] % EXPECTED_DEPTH].bound;
   endfunction
 
   function automatic logic expected_optional(input int ch, input int k);
@@ -231,6 +236,7 @@ module hub_ref_model
     entry.payload = payload;
     entry.latest = latest;
     entry.optional = 1'b0;
+    entry.bound = 1'b1;
     if (expected_size(ch) >= EXPECTED_DEPTH) begin
       hub_tb_pkg::fail($sformatf("model: more than %0d %s beats predicted and not seen at m_", EXPECTED_DEPTH,
                                  hub_tb_pkg::channel_name(ch)));
@@ -340,12 +346,14 @@ module hub_ref_model
     id = '0;
     id_known = 1'b0;
     for (int ch = 0; ch < OUT_CHANNELS; ch++) begin
+      // The hub releases a slot at the largest configured offset, also when that core sent no
+      // copy or is dropped, so the latency counts from the cycle it would have shown its copy
       latest = 0;
       for (int i = 0; i < CORES; i++) begin
         valid[i] = ring[i][ch][index].valid;
         copy[i] = ring[i][ch][index].payload;
-        if (vote_mask[i] && valid[i] && ring[i][ch][index].cycle > latest) begin
-          latest = ring[i][ch][index].cycle;
+        if (vote_mask[i] && valid[i]) begin
+          latest = ring[i][ch][index].cycle - longint'(offset_config[i]) + longint'(latest_offset());
         end
       end
       if (mode == MODE_TRIPLE) begin
@@ -419,6 +427,7 @@ module hub_ref_model
           flag(next_slot, vote_mask, ch, '0, 1'b0, LOG_KIND_VOTE);
         end else begin
           predict(ch, beat_a.payload, beat_a.cycle > beat_b.cycle ? beat_a.cycle : beat_b.cycle);
+          expected[ch][(expected_tail[ch] - 1) % EXPECTED_DEPTH].bound = 1'b0;
         end
       end
     end
