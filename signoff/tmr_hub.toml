@@ -100,4 +100,4 @@ plusargs = ["+test=timeouts", "+test=apb_resets", "+test=resync_uneven", "+test=
             "+test=resync_recopy", "+test=shared_ids", "+test=aw_backlog", "+test=short_window",
             "+test=snoop_data", "+test=quiesce_reset", "+test=resync_tail", "+test=offset_raise",
             "+test=resync_replay", "+test=late_snoops", "+test=late_responses", "+test=window_change",
-            "+test=response_at_timeout"]
+            "+test=response_at_timeout", "+test=address_pairs"]
