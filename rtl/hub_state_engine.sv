@@ -45,16 +45,7 @@ module hub_state_engine
   // the cycle in which the drain was seen, so equalize is set exactly DRAIN_WAIT cycles after it.
   localparam int DRAIN_WAIT = LINE_LATENCY + MAX_OFFSET + 2;
   localparam int EQUALIZE_WAIT = LINE_LATENCY + 2;
-
-  // A resync can start while the last release is still on its way to a core, which then
-  // still reports halted from the last resync. We take halted only once the new halt, set a
-  // cycle after resync_start, has passed the bundle register and the line at the largest
-  // offset, and the core's answer has come back through its output register and our port
-  // register. A voting core at offset 32 cannot answer sooner, so such a resync takes no longer.
-  localparam int HALT_WAIT = LINE_LATENCY + MAX_OFFSET + 4;
-
-  localparam int WAIT_WIDTH = $clog2(HALT_WAIT);
-  localparam logic [WAIT_WIDTH-1:0] HALT_LOAD = WAIT_WIDTH'(HALT_WAIT - 1);
+  localparam int WAIT_WIDTH = $clog2(DRAIN_WAIT);
   localparam logic [WAIT_WIDTH-1:0] RESET_LOAD = WAIT_WIDTH'(DRAIN_WAIT - 1);
   localparam logic [WAIT_WIDTH-1:0] LINE_LOAD = WAIT_WIDTH'(DRAIN_WAIT - 2);
   localparam logic [WAIT_WIDTH-1:0] EQUALIZE_LOAD = WAIT_WIDTH'(EQUALIZE_WAIT - 1);
@@ -217,12 +208,16 @@ module hub_state_engine
             if (resync_start) begin
               phase <= PHASE_HALT;
               halt <= 1'b1;
-              wait_count <= HALT_LOAD;
             end
           end
 
+          // A resync can start while the last release is still on its way to a core, which
+          // then still reports halted from the last resync. The dropped core's reset lasts as
+          // long as a halt takes to reach offset 32, so by its end that release has reached
+          // every core and the fall of halted has passed the port register. A core at offset
+          // 32 cannot answer the new halt any sooner, so the wait costs no time.
           PHASE_HALT: begin
-            if (wait_count == '0 && drained) begin
+            if (!dropped_core_reset && drained) begin
               phase <= PHASE_HOLD;
               ac_hold <= 1'b1;
               wait_count <= SNOOP_SETTLE_LOAD;
