@@ -211,8 +211,13 @@ module hub_state_engine
             end
           end
 
+          // A resync can start while the last release is still on its way to a core, which
+          // then still reports halted from the last resync. The dropped core's reset lasts as
+          // long as a halt takes to reach offset 32, so by its end that release has reached
+          // every core and the fall of halted has passed the port register. A core at offset
+          // 32 cannot answer the new halt any sooner, so the wait costs no time.
           PHASE_HALT: begin
-            if (drained) begin
+            if (!dropped_core_reset && drained) begin
               phase <= PHASE_HOLD;
               ac_hold <= 1'b1;
               wait_count <= SNOOP_SETTLE_LOAD;
