@@ -49,6 +49,10 @@ module hub_skid
   logic [1:0] count_none;
   logic stall_before;
   logic [1:0] in_flight;
+  logic [1:0] need;
+  logic stall_if_same;
+  logic stall_if_less;
+  logic stall_if_more;
 
   assign holding = count != 2'd0;
   assign full = count == 2'(SKID_DEPTH);
@@ -90,7 +94,13 @@ module hub_skid
   // A release reaches the vote two cycles later, so the beats released in the last two cycles
   // arrive whatever the stall says next. The stall rises only when those beats and one more
   // could overrun the skid, so a W beat that waits a cycle for its AW does not hold the cores.
+  // The ready and the vote come last, so they only pick among comparisons of the registered
+  // count: the skid keeps its count, loses the beat it hands out, or gains the voted beat.
   assign in_flight = {1'b0, ~stall} + {1'b0, ~stall_before};
+  assign need = 2'(SKID_DEPTH) - in_flight;
+  assign stall_if_same = count >= need;
+  assign stall_if_less = holding & (count - 2'd1 >= need);
+  assign stall_if_more = 3'(count) + 3'd1 >= 3'(need);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,8 +112,8 @@ module hub_skid
       m_valid <= 1'b0;
     end else begin
       count <= count_next;
-      stall <= beat_valid ? 3'(count_beat) + 3'(in_flight) >= 3'(SKID_DEPTH)
-                          : 3'(count_none) + 3'(in_flight) >= 3'(SKID_DEPTH);
+      stall <= ~drop & (go ? (beat_valid ? stall_if_same : stall_if_less)
+                           : (beat_valid ? stall_if_more : stall_if_same));
       stall_before <= stall;
       m_valid <= take | (m_valid & ~m_ready);
       if (drop) begin
