@@ -64,8 +64,11 @@ depend on the offset.
 ``bundle_event`` is 1 in cycle *t* when bundle *t* carries an R, B or AC beat,
 or its ``irq``, ``grant`` or ``halt`` field differs from bundle *t-1*.
 ``wake`` equals ``bundle_event`` and opens all three core-group gates for
-edge *t+1*. A group keeps its clock after an event for at least
-``LINE_LATENCY`` + its offset + 2 cycles, so every bundle reaches its port.
+edge *t+1*. A group keeps its clock for ``LINE_LATENCY`` + ``MAX_OFFSET`` + 2
+cycles (40) after every event, whatever its own offset. When the clock
+stops, every slot that any offset can read holds the current bundle, so an
+offset raised later (``equalize_offsets``, or an OFFSET write while
+``cores_run`` is 0) never reads a bundle from before the stop.
 Grants do not change while a channel is idle, so idle bundles carry no event.
 
 In quiesce, R and B beats are accepted and left out of the bundle, and AC
@@ -151,7 +154,11 @@ Voter and egress
 The voter registers the three ``released`` copies in its transport
 registers (cycle *n+1*), votes in one cycle, and loads the ``m_`` output
 registers (cycle *n+2*). The latest copy of a beat therefore reaches the
-``m_`` port four cycles after it was at its core port.
+``m_`` port four cycles after it was at its core port. A slot is released
+at ``latest_offset`` in every mode, so in dual mode with the dropped core at
+the largest offset a beat reaches the ``m_`` port 4 + ``latest_offset`` minus
+the larger voting offset cycles after the later voting copy (20 cycles at
+offsets 0/16/32 with core C dropped).
 
 Vote. In triple mode the beat is the bitwise majority, and a core is
 flagged in ``disagree`` when its valid bit or payload differs from the
@@ -176,15 +183,19 @@ bursts then never go negative, which the quiesce needs.
 
 Egress stall. Each of AW, AR, W, CR and CD has a three-entry skid behind the
 vote. ``stall[ch]`` is a register, sent to the three groups on equal wires.
-It is 1 in the cycle after the skid holds a beat, and two more beats can
-still arrive after that, so the skid never holds more than three.
-``stall`` is 0 during reset and in quiesce. AR and
+A release reaches the vote two cycles after it leaves the groups, so the
+beats released in the last two cycles arrive whatever the stall says.
+``stall`` rises for the next cycle only when the skid's count, those beats
+and one more would exceed three. The skid therefore never holds more than
+three, and a W beat that waits one cycle for its AW holds the cores for one
+cycle only. ``stall`` is 0 during reset and in quiesce. AR and
 AW also stall when no tracker entry can be reserved. A voted AR or AW enters
 its ``m_`` output register only with an entry reserved: ``ar_alloc`` (and
 ``aw_alloc``) pulses in the first cycle the beat is in the output register.
 The tracker's flags count every allocation up to the previous cycle, so the
-voter subtracts the pulses of the current cycle before it loads. With one
-entry left, AR and AW take turns. ``m_*valid`` never
+voter subtracts the pulses of the current cycle before it loads. AR and AW
+each load in every cycle while two entries remain after the allocations in
+flight. With one entry left, AR and AW take turns. ``m_*valid`` never
 falls before its ready.
 
 Acknowledgements. The voter counts RACKs and WACKs owed (``rack_owed_inc``,
@@ -210,9 +221,11 @@ of ``SNOOP_ENTRIES`` snoop entries is allocated by ``ac_event``, in order,
 and freed when the snoop's CR is issued without data, or at its last CD
 beat (``cr_issued`` with ``cr_with_data``, ``cd_last_issued``).
 ``snoop_open`` and ``snoop_set`` (address bits 12 to 6) give the state
-engine every open snoop. ``rw_free_one`` and ``rw_free_two`` are registered
-and count allocations up to the previous cycle. ``rw_full`` is 1 when no
-entry is free.
+engine every open snoop. ``rw_free_one`` to ``rw_free_four`` (one to four
+entries free) are registered and count allocations up to the previous
+cycle. ``rw_free_three`` and ``rw_free_four`` see an entry freed by a
+response a cycle later than the other two, which keeps the response match
+out of their logic. ``rw_full`` is 1 when no entry is free.
 
 Timeouts. Every entry ages while valid. A shared prescaler ticks every
 ceil(``timeout_window``/8) cycles, and an entry times out after nine ticks,
@@ -220,7 +233,13 @@ so a timeout comes after the window and at most about an eighth of it
 later. For a window of 8 or less, 0 included, the prescaler ticks every
 cycle, so an entry then times out after nine cycles. A timeout raises
 ``timeout`` for one cycle with its kind (0 read, 1 write, 2 snoop) and ID
-(0 for a snoop), and the entry is freed. The voter may send
+(0 for a snoop). The entry times out once and is kept until its own
+response, CR or last CD beat frees it, because the interconnect still owes
+that response. An entry whose response never comes stays taken until reset,
+so the table has one entry fewer and a drain or ``sys_reset_req`` waits for
+it. A new window applies at once: the prescaler is cut to the new period
+when it holds more, and an entry already aging keeps the ticks it has seen
+and times out after the rest at the new rate. The voter may send
 a snoop's last CD beat before its CR, and the tracker keeps such early CD
 beats for the next CR with data. A core that alone misses a beat is caught by the vote first,
 so a timeout means that the majority or the interconnect is missing.
@@ -251,7 +270,7 @@ when ``resync_enable`` is set later. A timeout together with one flag in
 triple mode sets ``sys_error`` and enters dual mode. A flag in the cycle of
 ``resync_done`` quiesces. ``sys_reset_req`` waits for ``quiesce_done`` and
 for the read and write table to be empty, so the interconnect's last R and
-B have arrived. Cores stay in reset (``x_core_rst_n`` 0) until the
+B have arrived, those of timed-out transactions included. Cores stay in reset (``x_core_rst_n`` 0) until the
 ``cores_run`` setting is 1. The bundle's ``halt`` bit is 1 while
 ``cores_run`` is 0, so the three cores leave reset together but halted, and
 the fall of ``halt`` reaches each core at its own offset: the cores start
@@ -280,8 +299,11 @@ the specification, "Sizes and margins".
 1. Halt. ``halt`` is set in the bundle. The dropped core is held in reset
    (``dropped_core_reset``) for ``LINE_LATENCY`` + ``MAX_OFFSET`` + 2 cycles,
    so it leaves reset already seeing ``x_halt_req``.
-2. Drain. The engine waits until both voting cores are halted, the read and
-   write table is empty, ``acks_settled`` and ``egress_idle``. Snoops are
+2. Drain. The engine waits until the dropped core's reset has ended and
+   both voting cores are halted, the read and write table is empty,
+   ``acks_settled`` and ``egress_idle``. By the end of that reset the halt
+   has reached every core, so a halted report left from the last resync's
+   release is not taken. Snoops are
    still accepted. Then it sets ``ac_hold`` and waits until the snoop pool
    is empty and both voting groups are ``empty``, then
    ``LINE_LATENCY`` + ``MAX_OFFSET`` + 2 more cycles.
