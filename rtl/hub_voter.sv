@@ -294,6 +294,22 @@ module hub_voter
     end
   end
 
+  // Issue stop
+  // A vote that flags two cores always quiesces, but quiesce arrives two cycles after it. In
+  // the cycle between, the next beat of a channel whose vote failed would take the place of
+  // the dropped beat, so the skids stop issue and start filling from that cycle.
+  logic many_flagged;
+  logic stop_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      many_flagged <= 1'b0;
+    else
+      many_flagged <= |any_flag & ~single_flag;
+  end
+
+  assign stop_issue = quiesce | many_flagged;
+
   // Tracker reservation
   // The flags count alloc pulses up to the previous cycle, so the pulses of this cycle are
   // taken off them. When only one entry is left the turn decides. A channel that may have a beat
@@ -376,7 +392,7 @@ module hub_voter
     .take(aw_take),
     .take_data(aw_take_data),
     .stall(stall[CH_AW]),
-    .drop(quiesce),
+    .drop(stop_issue),
     .fill_valid(1'b0),
     .fill_data('0),
     .m_valid(m_awvalid),
@@ -396,7 +412,7 @@ module hub_voter
     .take(ar_take),
     .take_data(ar_take_data),
     .stall(stall[CH_AR]),
-    .drop(quiesce),
+    .drop(stop_issue),
     .fill_valid(1'b0),
     .fill_data('0),
     .m_valid(m_arvalid),
@@ -420,7 +436,7 @@ module hub_voter
     .take(w_take),
     .take_data(w_take_data),
     .stall(stall[CH_W]),
-    .drop(quiesce),
+    .drop(stop_issue),
     .fill_valid(w_open),
     .fill_data(w_fill),
     .m_valid(m_wvalid),
@@ -440,7 +456,7 @@ module hub_voter
     .take(cr_take),
     .take_data(cr_take_data),
     .stall(stall[CH_CR]),
-    .drop(quiesce),
+    .drop(stop_issue),
     .fill_valid(cr_answer),
     .fill_data(CR_ERROR),
     .m_valid(m_crvalid),
@@ -463,7 +479,7 @@ module hub_voter
     .take(cd_take),
     .take_data(cd_take_data),
     .stall(stall[CH_CD]),
-    .drop(quiesce),
+    .drop(stop_issue),
     .fill_valid(cd_owed_any),
     .fill_data(cd_fill),
     .m_valid(m_cdvalid),
