@@ -43,6 +43,7 @@ module hub_ingress
   input  logic quiesce,
   input  logic snoop_full,
   input  logic rw_full,
+  output logic snoops_arriving,
 
   // events
   output logic r_last_event,
@@ -75,7 +76,9 @@ module hub_ingress
   logic [IRQ_WIDTH-1:0] irq_port;
 
   // m_acready is registered and reads a snoop_full that lags the accepted snoops. The
-  // tracker raises snoop_full early enough to leave room for them.
+  // tracker raises snoop_full early enough to leave room for them. In quiesce m_acready
+  // stays 0, so the hub can answer the snoops it holds and close the m_ port at any
+  // snoop rate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inbound_ready <= 1'b0;
@@ -86,7 +89,7 @@ module hub_ingress
       irq_port <= '0;
     end else begin
       inbound_ready <= 1'b1;
-      ac_ready <= !snoop_full && !ac_hold;
+      ac_ready <= !snoop_full && !ac_hold && !quiesce;
       r_taken <= m_rvalid && inbound_ready;
       b_taken <= m_bvalid && inbound_ready;
       ac_taken <= m_acvalid && ac_ready;
@@ -109,6 +112,9 @@ module hub_ingress
   assign m_rready = inbound_ready;
   assign m_bready = inbound_ready;
   assign m_acready = ac_ready;
+
+  // A snoop taken at the pins reaches snoops_awaiting_cr three cycles later
+  assign snoops_arriving = ac_ready || ac_taken || ac_event;
 
   // Credits and grants
   logic [GRANTED_CHANNELS-1:0] grant_next;

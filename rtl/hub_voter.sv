@@ -43,6 +43,7 @@ module hub_voter
   input  logic rw_free_one,
   input  logic rw_free_two,
   input  logic [$clog2(SNOOP_ENTRIES+1)-1:0] snoops_awaiting_cr,
+  input  logic snoops_arriving,
   output logic cr_issued,
   output logic cr_with_data,
   output logic cd_last_issued,
@@ -629,11 +630,13 @@ module hub_voter
   // Idle and quiesce status
   assign egress_idle = ~m_awvalid & ~m_arvalid & ~m_wvalid & ~aw_holding & ~ar_holding & ~w_holding & ~w_open & ~beat_maybe[CH_AW] & ~beat_maybe[CH_AR] & ~beat_maybe[CH_W];
 
+  // In quiesce the ingress holds m_acready at 0, so once no snoop is arriving none will, and
+  // snoops_awaiting_cr counts every snoop still to be answered.
   always_ff @(posedge clk) begin
     if (!rst_n)
       quiesce_done <= 1'b0;
     else
-      quiesce_done <= quiesce & ~m_awvalid & ~m_arvalid & ~m_wvalid & ~m_crvalid & ~m_cdvalid & ~aw_holding & ~ar_holding & ~w_holding & ~cr_holding & ~cd_holding & ~w_open & ~cd_owed_any & snoops_awaiting_cr == '0 & cr_settle == '0 & acks_settled & ~rack_owed_inc & ~wack_owed_inc & ~m_rack & ~m_wack;
+      quiesce_done <= quiesce & ~m_awvalid & ~m_arvalid & ~m_wvalid & ~m_crvalid & ~m_cdvalid & ~aw_holding & ~ar_holding & ~w_holding & ~cr_holding & ~cd_holding & ~w_open & ~cd_owed_any & ~snoops_arriving & snoops_awaiting_cr == '0 & cr_settle == '0 & acks_settled & ~rack_owed_inc & ~wack_owed_inc & ~m_rack & ~m_wack;
   end
 
   // Checks

@@ -544,6 +544,7 @@ module tmr_hub
   logic snoop_full;
   logic snoop_empty;
   logic [$clog2(SNOOP_ENTRIES+1)-1:0] snoops_awaiting_cr;
+  logic snoops_arriving;
   logic [SNOOP_ENTRIES-1:0] snoop_open;
   logic [SET_WIDTH-1:0] snoop_set [SNOOP_ENTRIES];
   logic cr_issued;
@@ -630,6 +631,7 @@ module tmr_hub
     .quiesce(quiesce),
     .snoop_full(snoop_full),
     .rw_full(rw_full),
+    .snoops_arriving(snoops_arriving),
     .r_last_event(r_last_event),
     .r_last_id(r_last_id),
     .b_event(b_event),
@@ -666,6 +668,7 @@ module tmr_hub
     .rw_free_one(rw_free_one),
     .rw_free_two(rw_free_two),
     .snoops_awaiting_cr(snoops_awaiting_cr),
+    .snoops_arriving(snoops_arriving),
     .cr_issued(cr_issued),
     .cr_with_data(cr_with_data),
     .cd_last_issued(cd_last_issued),

@@ -98,4 +98,4 @@ files = ["tb/hub_tb_pkg.sv", "model/hub_ref_model.sv", "tb/hub_core_model.sv", "
 timescale = "1ns/1ps"
 plusargs = ["+test=timeouts", "+test=apb_resets", "+test=resync_uneven", "+test=reorder", "+test=resync_recopy",
             "+test=shared_ids", "+test=aw_backlog", "+test=short_window", "+test=snoop_data", "+test=quiesce_reset",
-            "+test=resync_tail", "+test=quiesce_bursts"]
+            "+test=resync_tail", "+test=quiesce_bursts", "+test=quiesce_snoops"]
