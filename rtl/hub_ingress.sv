@@ -78,11 +78,13 @@ module hub_ingress
   // m_acready is registered and reads a snoop_full that lags the accepted snoops. The
   // tracker raises snoop_full early enough to leave room for them. In quiesce m_acready
   // stays 0, so the hub can answer the snoops it holds and close the m_ port at any
-  // snoop rate.
+  // snoop rate. A snoop taken at the pins reaches snoops_awaiting_cr three cycles later,
+  // and snoops_arriving covers those three cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inbound_ready <= 1'b0;
       ac_ready <= 1'b0;
+      snoops_arriving <= 1'b0;
       r_taken <= 1'b0;
       b_taken <= 1'b0;
       ac_taken <= 1'b0;
@@ -90,6 +92,7 @@ module hub_ingress
     end else begin
       inbound_ready <= 1'b1;
       ac_ready <= !snoop_full && !ac_hold && !quiesce;
+      snoops_arriving <= (!snoop_full && !ac_hold && !quiesce) || ac_ready || ac_taken;
       r_taken <= m_rvalid && inbound_ready;
       b_taken <= m_bvalid && inbound_ready;
       ac_taken <= m_acvalid && ac_ready;
@@ -112,9 +115,6 @@ module hub_ingress
   assign m_rready = inbound_ready;
   assign m_bready = inbound_ready;
   assign m_acready = ac_ready;
-
-  // A snoop taken at the pins reaches snoops_awaiting_cr three cycles later
-  assign snoops_arriving = ac_ready || ac_taken || ac_event;
 
   // Credits and grants
   logic [GRANTED_CHANNELS-1:0] grant_next;
