@@ -45,6 +45,7 @@ module hub_voter
   input  logic rw_free_three,
   input  logic rw_free_four,
   input  logic [$clog2(SNOOP_ENTRIES+1)-1:0] snoops_awaiting_cr,
+  input  logic snoops_arriving,
   output logic cr_issued,
   output logic cr_with_data,
   output logic cd_last_issued,
@@ -296,6 +297,22 @@ module hub_voter
     end
   end
 
+  // Issue stop
+  // A vote that flags two cores always quiesces, but quiesce arrives two cycles after it. In
+  // the cycle between, the next beat of a channel whose vote failed would take the place of
+  // the dropped beat, so the skids stop issue and start filling from that cycle.
+  logic many_flagged;
+  logic stop_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      many_flagged <= 1'b0;
+    else
+      many_flagged <= |any_flag & ~single_flag;
+  end
+
+  assign stop_issue = quiesce | many_flagged;
+
   // Tracker reservation
   // The flags count alloc pulses up to the previous cycle, so the pulses of this cycle are
   // taken off them. When only one entry is left the turn decides. A channel that may have a beat
@@ -378,7 +395,7 @@ module hub_voter
     .take(aw_take),
     .take_data(aw_take_data),
     .stall(stall[CH_AW]),
-    .drop(quiesce),
+    .drop(stop_issue),
     .fill_valid(1'b0),
     .fill_data('0),
     .m_valid(m_awvalid),
@@ -398,7 +415,7 @@ module hub_voter
     .take(ar_take),
     .take_data(ar_take_data),
     .stall(stall[CH_AR]),
-    .drop(quiesce),
+    .drop(stop_issue),
     .fill_valid(1'b0),
     .fill_data('0),
     .m_valid(m_arvalid),
@@ -422,7 +439,7 @@ module hub_voter
     .take(w_take),
     .take_data(w_take_data),
     .stall(stall[CH_W]),
-    .drop(quiesce),
+    .drop(stop_issue),
     .fill_valid(w_open),
     .fill_data(w_fill),
     .m_valid(m_wvalid),
@@ -442,7 +459,7 @@ module hub_voter
     .take(cr_take),
     .take_data(cr_take_data),
     .stall(stall[CH_CR]),
-    .drop(quiesce),
+    .drop(stop_issue),
     .fill_valid(cr_answer),
     .fill_data(CR_ERROR),
     .m_valid(m_crvalid),
@@ -465,7 +482,7 @@ module hub_voter
     .take(cd_take),
     .take_data(cd_take_data),
     .stall(stall[CH_CD]),
-    .drop(quiesce),
+    .drop(stop_issue),
     .fill_valid(cd_owed_any),
     .fill_data(cd_fill),
     .m_valid(m_cdvalid),
@@ -615,11 +632,13 @@ module hub_voter
   // Idle and quiesce status
   assign egress_idle = ~m_awvalid & ~m_arvalid & ~m_wvalid & ~aw_holding & ~ar_holding & ~w_holding & ~w_open & ~beat_maybe[CH_AW] & ~beat_maybe[CH_AR] & ~beat_maybe[CH_W];
 
+  // In quiesce the ingress holds m_acready at 0, so once no snoop is arriving none will, and
+  // snoops_awaiting_cr counts every snoop still to be answered.
   always_ff @(posedge clk) begin
     if (!rst_n)
       quiesce_done <= 1'b0;
     else
-      quiesce_done <= quiesce & ~m_awvalid & ~m_arvalid & ~m_wvalid & ~m_crvalid & ~m_cdvalid & ~aw_holding & ~ar_holding & ~w_holding & ~cr_holding & ~cd_holding & ~w_open & ~cd_owed_any & snoops_awaiting_cr == '0 & cr_settle == '0 & acks_settled & ~rack_owed_inc & ~wack_owed_inc & ~m_rack & ~m_wack;
+      quiesce_done <= quiesce & ~m_awvalid & ~m_arvalid & ~m_wvalid & ~m_crvalid & ~m_cdvalid & ~aw_holding & ~ar_holding & ~w_holding & ~cr_holding & ~cd_holding & ~w_open & ~cd_owed_any & ~snoops_arriving & snoops_awaiting_cr == '0 & cr_settle == '0 & acks_settled & ~rack_owed_inc & ~wack_owed_inc & ~m_rack & ~m_wack;
   end
 
   // Checks
