@@ -187,18 +187,28 @@ once per cycle into each core's delay line. Core *i* sees them at
 its port ``8 + offset(i)`` cycles after they are at the ``m_`` pins (the input
 register and the bundle register, then six cycles through the line). The offsets are set between
 0 and 32 in the OFFSET register. The three cores therefore see the same
-sequence, cycle for cycle, shifted by their offsets.
+sequence, cycle for cycle, shifted by their offsets. The rule holds in every
+cycle, also after an offset is raised: the core is then shown the cycles of
+8 + its new offset before, so it sees some of them again. Offsets are
+raised only while the cores are halted or held in reset.
 
 Outbound vote. A beat that a core sends in a cycle when its replayed ready
 is 1 is taken. The copies of a beat are released together and voted, and
 the voted beat is at the ``m_`` port four cycles after the latest copy was at
-its core port. With offsets 0/16/32, core A's copy of a beat reaches ``m_``
-36 cycles after A sent it.
+its core port, five for a W beat released together with its burst's AW and
+a CD beat released with its CR. With offsets 0/16/32, core A's copy of a
+beat reaches ``m_`` 36 cycles after A sent it. A beat is released at the slot
+of the largest configured offset in every mode, so in dual mode without the
+core of that offset it reaches ``m_`` later than four cycles after the
+voting cores' later copy (20 cycles at offsets 0/16/32 with core C
+dropped).
 
 Throughput. Each outbound channel takes one beat a cycle from every core,
 and every inbound channel delivers one beat a cycle. A grant is withheld
 only while 48 grants of the channel are outstanding, or for AR and AW while
-the transaction table is full.
+the transaction table is full. A voted AR or AW waits for a table entry
+only while fewer than two entries are free, and then AR and AW take
+turns.
 
 Integration rules for the cores
 -------------------------------
@@ -245,10 +255,19 @@ Integration rules for the SoC
 * ``rst_n`` may be asserted in mid-traffic only together with a reset of
   the interconnect port, because a reset hub forgets open transactions.
 * ``m_rready`` and ``m_bready`` are 1 whenever the hub is out of reset.
-  ``m_acready`` depends only on the hub's snoop entries and on the last
-  phases of a resynchronization, never on the hub's own reads or writes.
+  ``m_acready`` depends only on the hub's snoop entries, the last phases of
+  a resynchronization and the quiesce, never on the hub's own reads or
+  writes. It is 0 from the cycle after the hub quiesces until reset.
+  Snoops taken up to then are answered with CR error. A snoop offered
+  later is not taken, and the interconnect must withdraw it when it acts
+  on ``sys_reset_req``.
 * ``sys_reset_req`` asks for a reset of the cluster and the hub. The hub
-  has finished every transaction on the ``m_`` port when it is asserted.
+  has finished every transaction on the ``m_`` port when it is asserted,
+  and from then it takes no snoop and owes nothing. With ``m_crready`` at 1
+  and no burst, read or write open, it follows the quiesce within 45 cycles
+  at any snoop rate (one CR error every five cycles for each of at most
+  eight snoops held). A read or write whose response has not come, a
+  timed-out one included, holds it back until the response arrives.
   Finishing costs data: W bursts are completed with strobes 0, and a CD
   burst that a CR promised before the quiesce is completed with zero data,
   so that line's dirty data is lost. The SoC must treat the cluster's dirty
@@ -275,10 +294,10 @@ offset change                                   are empty until the phase ends. 
 Snoop to a line with an outstanding write       The hub orders neither: the snoop and the write pass through separate
                                                 pools and separate egress stalls, and the interconnect orders them as
                                                 ACE requires. The CR is the cores' voted answer.
-Two cores disagree in one cycle                 The slot's bitwise majority is issued. The hub cannot tell which copy
-                                                is good, so it then quiesces the ``m_`` port and asserts
-                                                ``sys_reset_req``. One core disagreeing on several channels in one
-                                                cycle is one disagreement.
+Two cores disagree in one cycle                 The slot's bitwise majority is issued unless it waits in an egress
+                                                skid. The hub cannot tell which copy is good, so it then quiesces
+                                                the ``m_`` port and asserts ``sys_reset_req``. One core disagreeing on
+                                                several channels in one cycle is one disagreement.
 A core disagrees in dual mode                   Quiesce, then ``sys_reset_req``.
 Log full                                        New entries are dropped and counted in LOGSTAT; the counters still
                                                 count.

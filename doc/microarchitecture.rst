@@ -51,8 +51,8 @@ Inbound path
 The ingress registers the ``m_`` R, B and AC channels and ``sys_irq`` at the pins
 and forms one ``bundle_t`` per cycle in its bundle register. ``m_rready``
 and ``m_bready`` are 1 out of reset. ``m_acready`` is 1 when the snoop pool
-has a free entry and the state engine does not hold snoops off
-(``ac_hold``).
+has a free entry, the state engine does not hold snoops off (``ac_hold``)
+and the hub is not in quiesce.
 
 Bundle timing. The bundle register holds bundle *t* in cycle *t*. Every core
 group writes it into its delay line at edge *t+1*. Core *i* sees the content
@@ -208,8 +208,20 @@ cores' copies. It completes every open W burst with ``m_wstrb`` 0 (it knows
 each burst's length from the AW it issued), finishes every CD burst whose
 CR promised data (four beats, data 0), answers each snoop that has no CR
 yet (``snoops_awaiting_cr``) with CR error (``crresp`` = 5'b00010) and no
-data, and drives every owed ``m_rack`` and ``m_wack``. ``quiesce_done`` is 1
-when nothing is owed and every ``m_`` output register is empty.
+data, and drives every owed ``m_rack`` and ``m_wack``. A vote that flags two
+cores always quiesces, but ``quiesce`` arrives two cycles after it, so the
+voter registers such a vote and stops issue from the next cycle
+(``stop_issue``). From then the skids drop their beats. AR, AW and CR beats
+waiting in a skid are discarded, and the snoop of a discarded CR gets CR
+error. W and CD beats waiting there are replaced in their bursts by
+strobe-0 and zero-data beats like every later beat, so a cut burst keeps
+its length and its last bit. A beat already in an ``m_`` output register is
+issued: an AW there has its burst filled with strobes 0, the R of an AR
+there is accepted and discarded, and a CR with data there has its CD burst
+completed with zero data. The ingress registers ``snoops_arriving``, which
+is 1 while a snoop taken at the pins may not yet be counted in
+``snoops_awaiting_cr``. ``quiesce_done`` is 1 when nothing is owed, no
+snoop is arriving and every ``m_`` output register is empty.
 
 Tracker
 -------

@@ -68,7 +68,11 @@ module hub_skid
   end
 
   // Output register load
-  assign take = drop ? out_free & fill_valid : go & (holding | beat_valid);
+  // The ready comes last, so it only gates a load that is already decided.
+  logic take_when_free;
+
+  assign take_when_free = drop ? fill_valid : permit & (holding | beat_valid);
+  assign take = out_free & take_when_free;
   assign take_data = drop ? fill_data : (holding ? head : beat_data);
 
   // Skid moves
@@ -115,7 +119,7 @@ module hub_skid
       stall <= ~drop & (go ? (beat_valid ? stall_if_same : stall_if_less)
                            : (beat_valid ? stall_if_more : stall_if_same));
       stall_before <= stall;
-      m_valid <= take | (m_valid & ~m_ready);
+      m_valid <= take_when_free | (m_valid & ~m_ready);
       if (drop) begin
         write_slot <= SKID_DEPTH'(1);
         read_slot <= SKID_DEPTH'(1);

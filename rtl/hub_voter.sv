@@ -501,6 +501,12 @@ module hub_voter
   logic burst_push;
   logic burst_pop;
 
+  // The m_ readies come last, so the counts are prepared and the handshakes only pick one.
+  logic [BURST_COUNT_WIDTH-1:0] burst_count_up;
+  logic [BURST_COUNT_WIDTH-1:0] burst_count_down;
+
+  assign burst_count_up = burst_count + 1'b1;
+  assign burst_count_down = burst_count - 1'b1;
   assign burst_push = aw_take;
   assign burst_pop = w_take & w_head_last;
   assign w_open = burst_count != '0;
@@ -525,10 +531,11 @@ module hub_voter
         burst_write <= burst_write == BURST_POINTER_WIDTH'(TRACKER_ENTRIES - 1) ? '0 : burst_write + 1'b1;
       if (burst_pop)
         burst_read <= burst_read == BURST_POINTER_WIDTH'(TRACKER_ENTRIES - 1) ? '0 : burst_read + 1'b1;
-      if (burst_push & ~burst_pop)
-        burst_count <= burst_count + 1'b1;
-      else if (burst_pop & ~burst_push)
-        burst_count <= burst_count - 1'b1;
+      case ({burst_push, burst_pop})
+        2'b10: burst_count <= burst_count_up;
+        2'b01: burst_count <= burst_count_down;
+        default: burst_count <= burst_count;
+      endcase
       if (w_take)
         burst_beat <= w_head_last ? '0 : burst_beat + 1'b1;
     end
@@ -551,15 +558,24 @@ module hub_voter
 
   assign cd_promised = cr_take & cr_take_data.resp[0];
 
+  logic [CD_OWED_WIDTH-1:0] cd_owed_line;
+  logic [CD_OWED_WIDTH-1:0] cd_owed_line_less_one;
+  logic [CD_OWED_WIDTH-1:0] cd_owed_less_one;
+
+  assign cd_owed_line = cd_owed + CD_OWED_WIDTH'(4);
+  assign cd_owed_line_less_one = cd_owed + CD_OWED_WIDTH'(3);
+  assign cd_owed_less_one = cd_owed - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       cd_owed <= '0;
-    else if (cd_promised & ~cd_take)
-      cd_owed <= cd_owed + CD_OWED_WIDTH'(4);
-    else if (cd_promised & cd_take)
-      cd_owed <= cd_owed + CD_OWED_WIDTH'(3);
-    else if (cd_take)
-      cd_owed <= cd_owed - 1'b1;
+    else
+      case ({cd_promised, cd_take})
+        2'b10: cd_owed <= cd_owed_line;
+        2'b11: cd_owed <= cd_owed_line_less_one;
+        2'b01: cd_owed <= cd_owed_less_one;
+        default: cd_owed <= cd_owed;
+      endcase
   end
 
   // Snoop answers in quiesce
