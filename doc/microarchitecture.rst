@@ -235,9 +235,7 @@ beat (``cr_issued`` with ``cr_with_data``, ``cd_last_issued``).
 ``snoop_open`` and ``snoop_set`` (address bits 12 to 6) give the state
 engine every open snoop. ``rw_free_one`` to ``rw_free_four`` (one to four
 entries free) are registered and count allocations up to the previous
-cycle. ``rw_free_three`` and ``rw_free_four`` see an entry freed by a
-response a cycle later than the other two, which keeps the response match
-out of their logic. ``rw_full`` is 1 when no entry is free.
+cycle. ``rw_full`` is 1 when no entry is free.
 
 Timeouts. Every entry ages while valid. A shared prescaler ticks every
 ceil(``timeout_window``/8) cycles, and an entry times out after nine ticks,

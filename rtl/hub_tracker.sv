@@ -389,8 +389,7 @@ module hub_tracker
 
   // Three and four free entries, for AR and AW in one cycle. The count starts from the
   // registered table less this cycle's allocations, and the R and B releases of this cycle are
-  // added at the end from the ID matches, ahead of the age order. An entry that times out is
-  // counted a cycle later.
+  // added at the end from the ID matches, ahead of the age order.
   logic [2:0] free_now;
   logic [2:0] alloc_count;
   logic [4:1] free_after_alloc;
