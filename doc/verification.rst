@@ -68,7 +68,9 @@ workload's activity from. The sign-off command allows a bench twelve runs,
 so the last 21 (``timeouts`` to ``quiesce_snoops``) are an extra bench of
 the same top in ``signoff/tmr_hub.toml``, which the mutant and coverage
 checks count but gate-level simulation and a release do not. The times are
-the simulator's wall time on the development machine, after the build.
+the simulator's wall time for one run on one thread, less the 0.48 s of a
+run that ends after the build, on the development machine with sign-off's
+function checks running beside it (RTL of 2e0f3e9).
 Judged on the twelve runs alone, as a release judges them, the default
 mutant draw catches 28 of 30 in the whole design and 16 of 20 in the
 control logic, and coverage reaches 97.07% of lines (1,292 of 1,331) and
@@ -83,70 +85,70 @@ engine's skew queue.
 ========================= ======= ===================================================================
 run                       seconds what it does and checks
 ========================= ======= ===================================================================
-``workload``              0.21    Offsets 0/16/32, one write and one read beat a cycle, the
+``workload``              1.46    Offsets 0/16/32, one write and one read beat a cycle, the
                                   interconnect at full rate. Prints ``write_beats_per_kcycle`` and
                                   ``read_beats_per_kcycle`` over a 4,000-cycle window, and
                                   ``vote_latency_cycles``, the largest latency of the whole run, its
                                   start included, without the cycles that the bound leaves out. A
                                   note gives the latency with those cycles too. Then checks STATUS,
                                   VOTES and every counter.
-``small_offsets``         0.47    Offsets 0/1/2, 0/2/4 and 0/0/0, then 32/16/0 and 16/0/31 so that C
+``small_offsets``         1.78    Offsets 0/1/2, 0/2/4 and 0/0/0, then 32/16/0 and 16/0/31 so that C
                                   and then B lead, reconfigured with the cores held in reset, with
                                   one- to ten-cycle stalls on every ``m_`` channel. In the last two, dirty
                                   lines and more snoops send CD bursts through the leading core's
                                   SRAMs. No flag may be raised. Also the APB error cases, and then
                                   27 APB transfers back to back (see below).
-``faults``                1.50    26 cases, each after a fresh reset with resync off: every core and
+``faults``                2.08    26 cases, each after a fresh reset with resync off: every core and
                                   channel (AW, AR, W, CR, CD, RACK, WACK, an inbound ready), the lead
                                   included, by flip, drop or add, and a dropped WACK of core B. Dual
                                   mode must carry on correctly and the lead must move. Also two
                                   cores corrupting one beat.
-``second_fault``          0.21    A second disagreement at beat 1 of a write burst with snoops open.
+``second_fault``          0.99    A second disagreement at beat 1 of a write burst with snoops open.
                                   Checks the quiesce at ``m_`` and ``sys_reset_req``, then a cluster reset.
                                   Then, after a fresh reset, a second disagreement at beat 1 of a CD
                                   burst whose CR with data has been voted, with reads and writes
                                   open: the cut burst must end in zeros, every snoop gets exactly
                                   one CR, and R and B arriving in the quiesce are acknowledged.
-``resync``                0.18    A resync without snoop traffic, printing ``resync_cycles``. All
+``resync``                1.00    A resync without snoop traffic, printing ``resync_cycles``. All
                                   2,240 state beats are compared at release and the restored core
                                   must vote again. A second resync with a corrupted state read ends
                                   in a state mismatch and a quiesce.
-``resync_snoops``         0.14    Snoops during the copy to the set being read, the next set, a set
+``resync_snoops``         0.91    Snoops during the copy to the set being read, the next set, a set
                                   copied 20 sets earlier and one 25 sets ahead. Then 48 snoops in
                                   the data beats mark the even sets below 64 and every fourth set
                                   above, for the final pass.
-``resets``                0.17    Timeouts in triple mode: the 17th read of an empty table, with no
+``resets``                1.07    Timeouts in triple mode: the 17th read of an empty table, with no
                                   writes, is lost in entry 16, then a write is lost. Then ``rst_n``
                                   with the interconnect in mid-traffic and an APB access in flight,
                                   ``presetn`` alone with a write in flight, and an access in the
                                   first cycle after each reset.
-``idle``                  0.23    8,000 cycles with the cores locked and idle, for idle power.
-``wake``                  0.14    A read held through 3,000 idle cycles, then a snoop, the read data
+``idle``                  1.06    8,000 cycles with the cores locked and idle, for idle power.
+``wake``                  0.89    A read held through 3,000 idle cycles, then a snoop, the read data
                                   and an irq edge: each core sees each once, at 8 + its offset.
-``table_full``            0.17    The table fills while read data wait for snoops of this cluster.
-``handover``              0.14    The lead dropped with W idle and ready high, then 500 cycles of W
+``table_full``            0.98    The table fills while read data wait for snoops of this cluster.
+``handover``              1.06    The lead dropped with W idle and ready high, then 500 cycles of W
                                   beats with ``m_wready`` low.
-``resync_refill``         0.18    A resync with 16 reads outstanding at the halt request. The newest
+``resync_refill``         0.93    A resync with 16 reads outstanding at the halt request. The newest
                                   read's data, and with it all read data, waits for a snoop sent 60
                                   cycles after the halt, which the hub must take while it drains.
-``timeouts``              0.16    A window of 512 cycles. One write and then 20 reads are lost, each
+``timeouts``              0.95    A window of 512 cycles. One write and then 20 reads are lost, each
                                   100 cycles after the last, so that no two expire in the same tick.
                                   All 21 timeouts must be in the log at once, in order of loss, each
                                   with its channel and lost ID, and the reads' cycles must be spaced
                                   as their losses within one tick (64 cycles).
-``apb_resets``            0.03    A ``rst_n`` pulse of 6.5 ns between two ``pclk`` edges while a read
+``apb_resets``            0.70    A ``rst_n`` pulse of 6.5 ns between two ``pclk`` edges while a read
                                   waits: the request must end with ``apb_pslverr`` and data 0 no
                                   sooner than 128 cycles after the pulse. Then the same pulse and a
                                   ``presetn`` that cancels the waiting request, after which an ID read
                                   must return the ID.
-``resync_uneven``         0.24    Two resyncs whose voting cores answer state reads 0 and 5 and then
+``resync_uneven``         1.19    Two resyncs whose voting cores answer state reads 0 and 5 and then
                                   7 and 1 cycles late, so that the state engine's queue lines up
                                   answers with the higher core and then the lower core slower.
-``reorder``               0.15    B responses out of order across IDs, read and write latencies up to
+``reorder``               1.03    B responses out of order across IDs, read and write latencies up to
                                   150 cycles, stalls, and snoops with data. Every write is a single
                                   beat, and ``m_awready`` is held low for 400 cycles until more than 16
                                   AWs wait. After the drain no table entry may time out (window 1,024).
-``resync_recopy``         0.08    A resync at offsets 0/1/2, so that a snoop is answered within about
+``resync_recopy``         0.96    A resync at offsets 0/1/2, so that a snoop is answered within about
                                   30 cycles. While the tag beat of set 70 is read, snoops go to set 20
                                   and set 120. The writes to the dropped core's state port must copy
                                   set 20 again in the final pass and must not copy set 120 again,
@@ -154,71 +156,71 @@ run                       seconds what it does and checks
                                   core also applies the snoop, so only this check sees a missing
                                   re-copy. A copy of the state engine without that marking, built by
                                   hand, fails on set 20 while the states still agree at the release.
-``shared_ids``            0.23    Reads and writes share two IDs each (the core model's ``id_span``),
+``shared_ids``            1.43    Reads and writes share two IDs each (the core model's ``id_span``),
                                   so nearly every transaction is issued while an older one of its ID
                                   is open. B responses pass older ones of other IDs, and latencies
                                   reach 120 cycles. With a window of 1,024 no entry may time out,
                                   which one does if a response frees any but the oldest entry of its
                                   ID.
-``aw_backlog``            0.12    Single-beat writes on eight shared IDs, up to 64 open, and
+``aw_backlog``            0.90    Single-beat writes on eight shared IDs, up to 64 open, and
                                   ``m_awready`` held low for 500 cycles. The AWs taken from core A and
                                   not yet at ``m_`` must reach 52 and never pass it.
-``short_window``          0.03    A window of 8 cycles, set while the cores are held in reset, so that
+``short_window``          0.77    A window of 8 cycles, set while the cores are held in reset, so that
                                   the prescaler ticks every cycle. One read is lost, and
                                   ``sys_error`` must rise exactly 12 cycles after its ``m_arvalid``:
                                   one edge to take the entry, nine ticks, then the timeout and
                                   ``sys_error`` registers. Then TIMEOUTS and the log entry.
-``snoop_data``            0.25    Six bursts of twelve snoops to dirty lines while the program is
+``snoop_data``            1.70    Six bursts of twelve snoops to dirty lines while the program is
                                   stopped, so that every CD skew FIFO fills from empty and core A's
                                   beats pass through its prefetch registers and SRAM. All 288 CD
                                   beats must reach ``m_``.
-``quiesce_reset``         0.12    A quiesce after two faults, with a snoop sent as the second fault
+``quiesce_reset``         1.30    A quiesce after two faults, with a snoop sent as the second fault
                                   fires, which must get a CR error from the hub, then a cluster reset
                                   and traffic again. From the quiesce to the end, ``m_crresp`` must
                                   not change while ``m_crvalid`` is 0.
-``resync_tail``           0.27    Two resyncs whose final pass copies three and then five sets with
+``resync_tail``           1.60    Two resyncs whose final pass copies three and then five sets with
                                   four valid lines each. The last staged word then holds one beat,
                                   and it reaches the ring in front of the dropped core while the ring
                                   holds two beats. The dropped core must receive the main pass and
                                   exactly those sets, and the states must agree at the release.
-``offset_raise``          0.10    A cold start with a ``sys_irq`` edge while the cores are in reset,
+``offset_raise``          1.10    A cold start with a ``sys_irq`` edge while the cores are in reset,
                                   then core A raised from 0 to 30. Then a program that ends,
                                   ``cores_run`` cleared, and core B raised to 24 and later core A to
                                   32. Every core must be shown ``sys_irq`` of 8 + its offset before,
                                   stay halted while ``cores_run`` is 0, and start at its offset.
-``resync_replay``         0.25    Three resyncs in which a voting core is equalized while its delay
+``resync_replay``         1.64    Three resyncs in which a voting core is equalized while its delay
                                   line is unclocked: core B drops a RACK and one ``sys_irq`` edge, then
                                   one snoop, comes during the copy, then core A drops a RACK and
                                   ``sys_irq`` moves on the way to the halt and during the copy. Every
                                   round must return to triple mode, with halt held at both voting
                                   cores until the release.
-``late_snoops``           0.06    A window of 16 and twelve snoops 27 to 43 cycles apart, each
+``late_snoops``           0.81    A window of 16 and twelve snoops 27 to 43 cycles apart, each
                                   answered by all three cores about 46 cycles after it was taken.
                                   TIMEOUTS must read 12 and the log hold 12 entries, because a late
                                   CR frees only its own entry.
-``late_responses``        0.07    A window of 64. Two reads of one ID and then two writes of one ID,
+``late_responses``        0.85    A window of 64. Two reads of one ID and then two writes of one ID,
                                   each answered 125 cycles after issue, the second 95 cycles after the
                                   first. TIMEOUTS must read 4 and the log name the IDs.
-``window_change``         0.07    A program with the reset window of 4,096, then TIMEOUT written to 24
+``window_change``         0.72    A program with the reset window of 4,096, then TIMEOUT written to 24
                                   and a read held for 400 cycles: ``sys_error`` must rise 28 to 30
                                   cycles after its ``m_arvalid``.
-``response_at_timeout``   0.35    A window of 8, one read or one write at a time, answered 5 to 11
+``response_at_timeout``   1.30    A window of 8, one read or one write at a time, answered 5 to 11
                                   cycles after issue, so that an R and a B reach the tracker in their
                                   own timeout cycle. The tracker's assertions must hold.
-``address_pairs``         0.08    Four stretches in which every core sends an AR and an AW in each
+``address_pairs``         0.83    Four stretches in which every core sends an AR and an AW in each
                                   cycle, eleven of each, from an empty table. Prints
                                   ``ar_beats_per_kcycle`` and ``aw_beats_per_kcycle`` from the first
                                   to the last beat of each stretch at ``m_``.
-``resync_back_to_back``   0.34    Core A is dropped and restored, and refuses a snoop just after its
+``resync_back_to_back``   1.20    Core A is dropped and restored, and refuses a snoop just after its
                                   release, so a second resync starts while B and C still report
                                   halted from the first. Snoops are held for the drain, and B and C
                                   are read, only after they have halted again. A is restored and the
                                   hub returns to triple mode.
-``quiesce_bursts``        0.30    In dual mode, core B flips the next-to-last and then the last beat
+``quiesce_bursts``        1.29    In dual mode, core B flips the next-to-last and then the last beat
                                   of an 8-beat W burst, and then of a CD burst. The burst at ``m_``
                                   must be whole: filled from the failed beat on, no voted beat after
                                   a filled one, and its last bit on beat 8 (W) or 4 (CD).
-``quiesce_snoops``        0.62    Cores A and B flip different bits of one CR while the interconnect
+``quiesce_snoops``        1.68    Cores A and B flip different bits of one CR while the interconnect
                                   offers a snoop every 1, 3, 10 and 33 cycles, then seven idle
                                   quiesces with one snoop offered 17 to 23 cycles after the fault.
                                   ``sys_reset_req`` must follow the quiesce within 52 cycles of the
