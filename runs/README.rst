@@ -48,6 +48,10 @@ power-4   --       --           ECO         20.7      0.0       15.1 (FF)   --  
 power-5   102,941  01bfacc      ECO, GDS    9.2       0.0       15.0 (FF)   --        --   --          power_recovery
 rel-1.1   102,941  ca65b15      sign-off    23.1      0.0       6.1 (FF)    --        0    --          signoff_power5,
                                                                                                        release_1_1
+mend-1    --       d18fe8f      detailed    -32.5     -103.5    6.4 (FF)    0         --   --          function_faults
+mend-2    --       5a7d537      clock tree  27.3      0.0       5.1 (FF)    --        --   --          function_faults
+mend-3    --       9dc5f9a      ECO, GDS    -25.9     -55.8     15.1 (FF)   0         0    --          function_faults
+mend-4    97,687   f9b6bc3      ECO, GDS    19.4      0.0       15.5 (FF)   0         0    46,763      function_faults
 ========  =======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
 
 Cells from cts-1 on count every instance but taps and fillers, hold and clock buffers included, so they are
