@@ -210,10 +210,14 @@ about 12,000 um2, so the core is about 283 um square.
 
 RTL freeze. The RTL is frozen with the commit that pins the outline in
 the flow's settings. From then on an RTL change needs a reason from a
-report, a review or a failing test, and is recorded with it in ``runs/``. One such change came after the
-freeze: the idle-power check read 22.2% of full load on the first routed
-layout, and the core groups' payload registers were given load enables
-(``runs/idle_power.rst``).
+report, a review or a failing test, and is recorded with it in ``runs/``.
+Three such changes came after the freeze: load enables on the core groups'
+payload registers, because the idle-power check read 22.2% of full load on
+the first routed layout (``runs/idle_power.rst``); clock gates on the
+registers block and the grant history for release 1.1's power
+(``runs/power_recovery.rst``); and the mends of nine function faults seen at
+the ports for release 1.2, each for a run that failed on release 1.1's RTL
+(``runs/function_faults.rst``).
 The frozen netlist has 12,269 um2 of cells, so at 53% the core is
 282.906 x 282.960 um (1,048 rows of 5,239 sites) and the die, with its
 5.4 um margin, 293.706 x 293.760 um, an aspect ratio of 1.0002.
@@ -282,7 +286,10 @@ macro at or after its writers, so such a pin means a broken tap. On final-6
 the leads range from 18.3 to 28.9 ps, the inputs keep at least 55.1 ps of
 setup at SS and the read paths at least 416 ps (``make sram-inputs``).
 On power-5, the release 1.1 layout, they range from 11.2 to 28.6 ps, and
-the inputs keep at least 77.3 ps and the read paths at least 453.8 ps.
+the inputs keep at least 77.3 ps and the read paths at least 453.8 ps. On
+mend-4, the release 1.2 layout, they range from 9.9 to 27.9 ps, and the
+inputs keep at least 10.1 ps (core A's CD FIFO) and the read paths at
+least 452.0 ps.
 Skew is held to 80 ps and insertion to 350 ps at SS, per branch and per
 macro. ``pclk`` has a small tree of its own.
 
