@@ -43,6 +43,7 @@ module hub_ingress
   input  logic quiesce,
   input  logic snoop_full,
   input  logic rw_full,
+  input  logic rw_empty,
   output logic snoops_arriving,
 
   // events
@@ -76,10 +77,12 @@ module hub_ingress
   logic [IRQ_WIDTH-1:0] irq_port;
 
   // m_acready is registered and reads a snoop_full that lags the accepted snoops. The
-  // tracker raises snoop_full early enough to leave room for them. In quiesce m_acready
-  // stays 0, so the hub can answer the snoops it holds and close the m_ port at any
-  // snoop rate. A snoop taken at the pins reaches snoops_awaiting_cr three cycles later,
-  // and snoops_arriving covers those three cycles.
+  // tracker raises snoop_full early enough to leave room for them. In quiesce snoops are
+  // still taken while a read or write is open, because the interconnect may hold its
+  // response until this cluster has answered a snoop. Once the table is empty m_acready
+  // stays 0, so the hub can answer the snoops it holds and close the m_ port at any snoop
+  // rate. A snoop taken at the pins reaches snoops_awaiting_cr three cycles later, and
+  // snoops_arriving covers those three cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inbound_ready <= 1'b0;
@@ -91,8 +94,8 @@ module hub_ingress
       irq_port <= '0;
     end else begin
       inbound_ready <= 1'b1;
-      ac_ready <= !snoop_full && !ac_hold && !quiesce;
-      snoops_arriving <= (!snoop_full && !ac_hold && !quiesce) || ac_ready || ac_taken;
+      ac_ready <= !snoop_full && !ac_hold && !(quiesce && rw_empty);
+      snoops_arriving <= (!snoop_full && !ac_hold && !(quiesce && rw_empty)) || ac_ready || ac_taken;
       r_taken <= m_rvalid && inbound_ready;
       b_taken <= m_bvalid && inbound_ready;
       ac_taken <= m_acvalid && ac_ready;

@@ -633,6 +633,7 @@ module tmr_hub
     .quiesce(quiesce),
     .snoop_full(snoop_full),
     .rw_full(rw_full),
+    .rw_empty(rw_empty),
     .snoops_arriving(snoops_arriving),
     .r_last_event(r_last_event),
     .r_last_id(r_last_id),

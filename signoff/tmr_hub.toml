@@ -101,4 +101,5 @@ plusargs = ["+test=timeouts", "+test=apb_resets", "+test=resync_uneven", "+test=
             "+test=snoop_data", "+test=quiesce_reset", "+test=resync_tail", "+test=offset_raise",
             "+test=resync_replay", "+test=late_snoops", "+test=late_responses", "+test=window_change",
             "+test=response_at_timeout", "+test=address_pairs", "+test=resync_back_to_back",
-            "+test=quiesce_bursts", "+test=quiesce_snoops"]
+            "+test=quiesce_bursts", "+test=quiesce_snoops",
+            "+test=quiesce_held_read"]

@@ -210,7 +210,7 @@ end;
 function ac_ready(): boolean;
 begin
   if mode = Quiesce then
-    return m_snoops_open < POOL;
+    return table_used > 0 & m_snoops_open < POOL;
   end;
   if mode != Triple & mode != Dual then
     return false;
