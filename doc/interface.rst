@@ -255,19 +255,22 @@ Integration rules for the SoC
 * ``rst_n`` may be asserted in mid-traffic only together with a reset of
   the interconnect port, because a reset hub forgets open transactions.
 * ``m_rready`` and ``m_bready`` are 1 whenever the hub is out of reset.
-  ``m_acready`` depends only on the hub's snoop entries, the last phases of
-  a resynchronization and the quiesce, never on the hub's own reads or
-  writes. It is 0 from the cycle after the hub quiesces until reset.
-  Snoops taken up to then are answered with CR error. A snoop offered
-  later is not taken, and the interconnect must withdraw it when it acts
-  on ``sys_reset_req``.
+  ``m_acready`` depends only on the hub's snoop entries and the last
+  phases of a resynchronization, and in quiesce on whether any read or
+  write of the hub is still open. In quiesce, snoops are taken while a
+  read or write is open, since its response may wait for this cluster's
+  answer, and each is answered with CR error. A few cycles after the last
+  response (R last beat or B) is taken, ``m_acready`` falls and stays 0
+  until reset. A snoop offered after that is not taken, and the
+  interconnect must withdraw it when it acts on ``sys_reset_req``.
 * ``sys_reset_req`` asks for a reset of the cluster and the hub. The hub
   has finished every transaction on the ``m_`` port when it is asserted,
   and from then it takes no snoop and owes nothing. With ``m_crready`` at 1
-  and no burst, read or write open, it follows the quiesce within 45 cycles
-  at any snoop rate (one CR error every five cycles for each of at most
-  eight snoops held). A read or write whose response has not come, a
-  timed-out one included, holds it back until the response arrives.
+  and no W or CD burst open, it follows the quiesce, or the last response
+  to the hub's reads and writes if one came later, within 45 cycles at any
+  snoop rate (one CR error every five cycles for each of at most eight
+  snoops held). A read or write whose response has not come, a timed-out
+  one included, holds it back until the response arrives.
   Finishing costs data: W bursts are completed with strobes 0, and a CD
   burst that a CR promised before the quiesce is completed with zero data,
   so that line's dirty data is lost. The SoC must treat the cluster's dirty

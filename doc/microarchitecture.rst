@@ -51,8 +51,9 @@ Inbound path
 The ingress registers the ``m_`` R, B and AC channels and ``sys_irq`` at the pins
 and forms one ``bundle_t`` per cycle in its bundle register. ``m_rready``
 and ``m_bready`` are 1 out of reset. ``m_acready`` is 1 when the snoop pool
-has a free entry, the state engine does not hold snoops off (``ac_hold``)
-and the hub is not in quiesce.
+has a free entry and the state engine does not hold snoops off
+(``ac_hold``). In quiesce it is also 0 once the read and write table is
+empty (``rw_empty``).
 
 Bundle timing. The bundle register holds bundle *t* in cycle *t*. Every core
 group writes it into its delay line at edge *t+1*. Core *i* sees the content
@@ -218,7 +219,10 @@ strobe-0 and zero-data beats like every later beat, so a cut burst keeps
 its length and its last bit. A beat already in an ``m_`` output register is
 issued: an AW there has its burst filled with strobes 0, the R of an AR
 there is accepted and discarded, and a CR with data there has its CD burst
-completed with zero data. The ingress registers ``snoops_arriving``, which
+completed with zero data. In quiesce the ingress still takes snoops while
+a read or write is open, because the interconnect may hold a response
+until this cluster has answered a snoop, and it stops once the table is
+empty. It registers ``snoops_arriving``, which
 is 1 while a snoop taken at the pins may not yet be counted in
 ``snoops_awaiting_cr``. ``quiesce_done`` is 1 when nothing is owed, no
 snoop is arriving and every ``m_`` output register is empty.

@@ -88,10 +88,11 @@ copies agree. If the dropped core was the lead, the lead role moves to the
 surviving core with the smaller offset. The lead is reported in STATUS and
 changes no counter, because the tracker allocates at the vote and credits
 return at the latest slot. A second disagreement, or a timeout in dual mode,
-quiesces the ``m_`` port: no new AR, AW or snoop taken, open W bursts
-completed with strobes 0 from the failed beat on, promised CD bursts
-finished, open snoops answered with CR error, owed RACKs and WACKs driven,
-R and B accepted and discarded. Then ``sys_reset_req`` is asserted.
+quiesces the ``m_`` port: no new AR or AW, snoops taken only while a read
+or write is open, open W bursts completed with strobes 0 from the failed
+beat on, promised CD bursts finished, open snoops answered with CR error,
+owed RACKs and WACKs driven, R and B accepted and discarded. Then
+``sys_reset_req`` is asserted.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~

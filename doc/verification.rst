@@ -65,7 +65,7 @@ Runs
 The first twelve runs are the entries of ``design.json``'s bench, which
 sign-off also runs on the synthesized and final netlists and takes the
 workload's activity from. The sign-off command allows a bench twelve runs,
-so the last 21 (``timeouts`` to ``quiesce_snoops``) are an extra bench of
+so the last 22 (``timeouts`` to ``quiesce_held_read``) are an extra bench of
 the same top in ``signoff/tmr_hub.toml``, which the mutant and coverage
 checks count but gate-level simulation and a release do not. The times are
 the simulator's wall time for one run on one thread, less the 0.48 s of a
@@ -225,6 +225,10 @@ run                       seconds what it does and checks
                                   quiesces with one snoop offered 17 to 23 cycles after the fault.
                                   ``sys_reset_req`` must follow the quiesce within 52 cycles of the
                                   model's quiesce at every rate.
+``quiesce_held_read``     0.86    A quiesce with reads open, the newest of which the interconnect
+                                  answers only after this cluster has answered a snoop sent 60
+                                  cycles later, in the quiesce. The hub must take that snoop, get
+                                  the read's data and then raise ``sys_reset_req``.
 ========================= ======= ===================================================================
 
 APB transfers back to back
