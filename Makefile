@@ -285,7 +285,7 @@ log=$(VIEWS_WORK_DIR)/$(3); \
 endef
 
 # The layout that the final database holds, as runs/ names it; the manifest pairs it with the database's inputs
-LAYOUT_NAME ?= mend-4
+LAYOUT_NAME ?= mend-5
 views: $(FINAL_GDS) $(FINAL_DB) $(FINAL_NETLIST) $(VIEW_SCRIPTS) $(COMMON_SDC) $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN_NAME).$(mode).sdc)
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK_DIR) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK_DIR)
 	for corner in $(VIEW_CORNERS); do \
