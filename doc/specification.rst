@@ -288,9 +288,8 @@ the leads range from 18.3 to 28.9 ps, the inputs keep at least 55.1 ps of
 setup at SS and the read paths at least 416 ps (``make sram-inputs``).
 On power-5, the release 1.1 layout, they range from 11.2 to 28.6 ps, and
 the inputs keep at least 77.3 ps and the read paths at least 453.8 ps. On
-mend-4, the release 1.2 layout, they range from 9.9 to 27.9 ps, and the
-inputs keep at least 10.1 ps (core A's CD FIFO) and the read paths at
-least 452.0 ps.
+mend-5, the release 1.2 layout, they range from 18.6 to 29.7 ps, and the
+inputs keep at least 17.4 ps and the read paths at least 415.8 ps.
 Skew is held to 80 ps and insertion to 350 ps at SS, per branch and per
 macro. ``pclk`` has a small tree of its own.
 
