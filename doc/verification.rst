@@ -117,11 +117,12 @@ run                       seconds what it does and checks
                                   copied 20 sets earlier and one 25 sets ahead. Then 48 snoops in
                                   the data beats mark the even sets below 64 and every fourth set
                                   above, for the final pass.
-``resets``                1.07    Timeouts in triple mode: the 17th read of an empty table, with no
+``resets``                1.72    Timeouts in triple mode: the 17th read of an empty table, with no
                                   writes, is lost in entry 16, then a write is lost. Then ``rst_n``
                                   with the interconnect in mid-traffic and an APB access in flight,
                                   ``presetn`` alone with a write in flight, and an access in the
-                                  first cycle after each reset.
+                                  first cycle after each reset. Then the losses of ``timeouts``,
+                                  so that the twelve runs see every table entry age and time out.
 ``idle``                  1.06    8,000 cycles with the cores locked and idle, for idle power.
 ``wake``                  0.89    A read held through 3,000 idle cycles, then a snoop, the read data
                                   and an irq edge: each core sees each once, at 8 + its offset.

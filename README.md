@@ -26,8 +26,9 @@ every own check passed on the same build (`runs/release_1_1.rst`; Release
 
 ![layout](doc/layout.png)
 
-The picture is power-5, the release 1.1 layout (`make layout-picture`);
-release 1.0's final-6 is drawn at e64725b.
+The picture is mend-5, the release 1.2 layout (`make layout-picture`);
+release 1.1's power-5 is drawn at d56db0b and release 1.0's final-6 at
+e64725b.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and integration rules in
@@ -111,13 +112,16 @@ survive: six on release 1.0's RTL and seven on release 1.1's.
 
 The RTL is frozen, and the outline with it: core 282.906 x 282.960 um, die
 293.706 x 293.760 um (`flow/config.mk`). Later RTL changes need a reason
-from a report, a review or a failing test. Two have been made since: the
+from a report, a review or a failing test. Three have been made since: the
 core groups' payload registers load only with their handshake or valid,
 because the idle-power check read 22.2% of full load (`runs/idle_power.rst`);
-and, for release 1.1, the registers block and the ingress's grant history
+for release 1.1, the registers block and the ingress's grant history
 are clocked only while they can change, because the idle power breakdown
 of final-6 put most of the idle power in the free-running branch
-(`runs/power_recovery.rst`).
+(`runs/power_recovery.rst`); and, for release 1.2, the mends of nine
+function faults seen at the ports, each for a run that failed on release
+1.1's RTL (`runs/function_faults.rst`). The pins stay where release 1.1 put
+them: the floorplan places them from `flow/frozen_pins.txt`.
 
 ## Release 1.0
 
