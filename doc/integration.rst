@@ -9,15 +9,16 @@ the west edge, core B's on the north edge and core C's on the east edge,
 the resets and the test pins share the south edge.
 
 Every figure on this page names the layout run that made it. The views
-described here are those of power-5, the layout of release 1.1: the RTL of
-ca65b15, which clocks the registers block and the ingress's grant history
-only while they can change, with the power grid of d4171a8, the SLVT clock
-tree of clock-4 (``runs/clock_insertion.rst``) and the SRAM clock taps of
-01bfacc (``runs/power_recovery.rst``). The pins, their order and the
-outline are release 1.0's. Release 1.0's views are those of final-6, built
-from e64725b, and its figures are in this page at that commit. A later
-layout brings views of its own, and its figures are then read again from
-its own runs.
+described here are those of mend-5, the layout of release 1.2: the RTL of
+93766c3, which mends nine function faults seen at the ports
+(``runs/function_faults.rst``), with the power grid of d4171a8, the SLVT
+clock tree of clock-4 (``runs/clock_insertion.rst``) and the SRAM clock taps
+of 01bfacc (``runs/power_recovery.rst``). The pins, their order and the
+outline are release 1.0's, placed from ``flow/frozen_pins.txt``. Release
+1.1's views are those of power-5, built from 26ccc4b, and release 1.0's
+those of final-6, built from e64725b; their figures are in this page at
+those commits. A later layout brings views of its own, and its figures are
+then read again from its own runs.
 
 Views
 -----
@@ -79,7 +80,7 @@ south      M5     ``sys_``, ``m_``, ``clk``, ``rst_n``                  x = 102.
 south      M5     ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` x = 248.4 to 288.2 um
 ========== ====== ===================================================== ======================
 
-Positions are from the die's lower left corner, as the abstract of power-5
+Positions are from the die's lower left corner, as the abstract of mend-5
 gives them.
 
 The timing models leave out path exceptions that carry ``-through`` or
@@ -98,7 +99,7 @@ Clock
 One tree runs from the ``clk`` pin (south edge, x = 145.0 um) to every
 ``clk`` register and all 24 SRAM clock pins, and ``pclk`` has a small tree
 of its own from its pin at x = 57.6 um. The ``clk`` pin loads the top's
-tree with 4.5 fF at SS and 5.0 fF at FF (timing models of power-5, ``make
+tree with 5.7 fF at SS and 6.2 fF at FF (timing models of mend-5, ``make
 model-clock``).
 
 The top balances its flops that face the hub to the mean clock arrival at
@@ -110,28 +111,29 @@ corner port registers,  port          every clock pin,      timing model, min an
        (ps)             farthest from (ps)                  rising, at a 20 ps
                         the mean (ps)                       slew (ps)
 ====== ================ ============= ===================== =====================
-SS     266.5            21.4          233.8 to 293.8        218.9 and 292.9
-TT     208.3            17.1          181.7 to 234.7        172.8 and 236.4
-FF     178.5            15.5          149.6 to 205.0        144.6 and 207.9
+SS     281.7            22.3          243.1 to 307.1        227.2 and 302.5
+TT     220.2            16.4          187.5 to 245.0        178.5 and 244.7
+FF     188.7            13.4          158.5 to 214.5        152.5 and 215.5
 ====== ================ ============= ===================== =====================
 
-The first two columns are from the whole sign-off run on power-5
-(``runs/signoff_power5.rst``), which holds every port register within
+The first two columns are from the whole sign-off run on mend-5
+(``runs/signoff_mend5.rst``), which holds every port register within
 44.45 ps (5% of the period) of the mean. The SS range of every clock pin is
-the project's latency check on power-5 (``make clock-latency``, mean of
-early and late arrival), whose skew is 60.0 ps against 80 ps and whose
-latest pin is at 293.8 ps against 350 ps. The TT and FF ranges come from
+the project's latency check on mend-5 (``make clock-latency``, mean of
+early and late arrival), whose skew is 64.0 ps against 80 ps and whose
+latest pin is at 307.1 ps against 350 ps. The TT and FF ranges come from
 the same arrival script with the TT or FF cell libraries and the final
-SPEF (``make clock-corners``), with a skew of 53.0 and 55.4 ps. The last
+SPEF (``make clock-corners``), with a skew of 57.5 and 56.0 ps. The last
 column is read from the timing models that ``make views`` writes of
-power-5 (``make model-clock``). The models index these tables by the slew
+mend-5 (``make model-clock``). The models index these tables by the slew
 at the pin, and the top's timing reads them at its own slew. The full
 latency report, per branch and per SRAM clock pin, is in
-``runs/clock_latency_final6.rst`` for release 1.0 and in
-``runs/signoff_power5.rst`` for power-5.
+``runs/clock_latency_final6.rst`` for release 1.0, in
+``runs/signoff_power5.rst`` for power-5 and in ``runs/signoff_mend5.rst``
+for mend-5.
 
-``pclk`` reaches its 71 port registers at a mean of 75.5 ps at SS, 56.7 ps at TT and 47.4 ps at FF (whole
-sign-off run on power-5).
+``pclk`` reaches its 71 port registers at a mean of 73.9 ps at SS, 55.8 ps at TT and 46.9 ps at FF (whole
+sign-off run on mend-5).
 
 The budgets below leave nothing for skew between the top's flops and the
 mean arrival at the hub's port registers. A top flop whose clock arrives
@@ -171,10 +173,10 @@ its synchronizer's clock and has no hold check. In functional mode
 period.
 
 The block met its side in both modes at SS, TT and FF in the whole
-sign-off run on power-5. Its worst setup was +23.1 ps at SS, on a path
-inside the voter, and its worst hold +6.1 ps at FF, into an input of core
-B's W SRAM. From the output registers to the ports it kept at least
-+152.7 ps of setup at SS and +48.7 ps of hold at FF. These margins are
+sign-off run on mend-5. Its worst setup was +21.4 ps at SS, from the
+``m_cdready`` input, and its worst hold +8.1 ps at FF, from a ``c_wdata``
+input. From the output registers to the ports it kept at least +94.8 ps of
+setup at SS and +56.3 ps of hold at FF. These margins are
 the block's own and not a reserve for the top.
 
 Resets and first access
@@ -235,15 +237,15 @@ separate cycles.
 
 ``test_mode`` opens the five root clock gates and holds both synchronized
 resets inactive. ``scan_en`` opens the 1,536 gates that synthesis inferred
-and selects the scan input of every flop. The 24,801 flops form 16 chains,
+and selects the scan input of every flop. The 24,810 flops form 16 chains,
 each linked from a flop's QN to the next flop's SI. Chains 0 to 14 hold the
 ``clk`` flops, 1,648 or 1,649 each, and chain 15 the 79 ``pclk`` flops, so
 ``scan_in[15]`` and ``scan_out[15]`` count from ``pclk`` in shift. The
-counts are from the floorplan and placement logs of power-5. The SRAMs are
+counts are from the floorplan and placement logs of mend-5. The SRAMs are
 not on the chains, and the block holds no memory test logic.
 
 Shift mode met setup and hold at SS, TT and FF in the whole sign-off run on
-power-5, and the scan flush on the routed netlist (``make
+mend-5, and the scan flush on the routed netlist (``make
 scan-flush``) shifts a pattern through every chain.
 
 Supply
@@ -262,13 +264,13 @@ VDD    36     10.2, 60.6, 111.0, 161.4, 211.8, 262.2         25, 75, 125, 175, 2
 VSS    30     29.8, 80.2, 130.6, 181.0, 231.4, 281.8         50, 100, 150, 200, 250
 ====== ====== ============================================== ==============================
 
-The static drop of power-5, judged in its whole sign-off run with those
-points as ideal supplies and 163.7 mW in the block:
+The static drop of mend-5, judged in its whole sign-off run with those
+points as ideal supplies and 163.6 mW in the block:
 
 ====== ======= ================ =========================================================
-rail   limit   power-5          worst point
+rail   limit   mend-5           worst point
 ====== ======= ================ =========================================================
-VDD    2.5%    1.67% (11.7 mV)  core C's AW SRAM at (271.681, 144.576)
+VDD    2.5%    1.73% (12.1 mV)  a clock buffer of root gate 2 at (198.72, 112.05)
 VSS    2.5%    2.40% (16.8 mV)  core B's W SRAM at (108.525, 265.272)
 ====== ======= ================ =========================================================
 
@@ -277,9 +279,9 @@ drops between its supply and these bumps (package, bumps and its own grid)
 comes on top of the block's drop at every cell of the hub. The SoC's
 budget for its own side at the hub's bumps is therefore its chip-level
 limit less the block's 2.5%. For example, a chip that allows 5% a rail at
-the cells leaves 2.5% to the SoC's side at these bumps. power-5 leaves
-0.83% of the block's share unused on VDD and only 0.10% on VSS, so the SoC
-cannot borrow from it. At 163.7 mW and 0.7 V the block draws about
+the cells leaves 2.5% to the SoC's side at these bumps. mend-5 leaves
+0.77% of the block's share unused on VDD and only 0.10% on VSS, so the SoC
+cannot borrow from it. At 163.6 mW and 0.7 V the block draws about
 234 mA, or about 6.5 mA a VDD bump and 7.8 mA a VSS bump on average. A
 different bump map, or SRAMs that draw more than their stated figures,
 needs the drop judged again.
@@ -290,11 +292,11 @@ Power
 ================================================ ========= =========== ==========================================
 figure                                           idle      full load   run
 ================================================ ========= =========== ==========================================
-standard cells, TT                               4.16 mW   42.56 mW    power-5, ``make idle-power``
-with every SRAM at its stated power              88.2 mW   126.6 mW    power-5, ``make idle-power``, estimate
-with the SRAMs' power scaled by clocked cycles    8.2 mW    118.6 mW    power-5, ``make idle-power``, estimate
-sign-off's workload, TT, ``func``                none      163.7 mW    whole sign-off run on power-5,
-                                                                       133.0 mW of it SRAMs, estimate
+standard cells, TT                               4.21 mW   39.33 mW    mend-5, ``make idle-power``
+with every SRAM at its stated power              88.2 mW   123.3 mW    mend-5, ``make idle-power``, estimate
+with the SRAMs' power scaled by clocked cycles    8.2 mW    111.2 mW    mend-5, ``make idle-power``, estimate
+sign-off's workload, TT, ``func``                none      163.6 mW    whole sign-off run on mend-5,
+                                                                       133.1 mW of it SRAMs, estimate
 ================================================ ========= =========== ==========================================
 
 Idle is the cores locked with no traffic, and full load the bench's
