@@ -65,7 +65,7 @@ Runs
 The first twelve runs are the entries of ``design.json``'s bench, which
 sign-off also runs on the synthesized and final netlists and takes the
 workload's activity from. The sign-off command allows a bench twelve runs,
-so the last 22 (``timeouts`` to ``quiesce_held_read``) are an extra bench of
+so the last 23 (``timeouts`` to ``snoop_pool_timeouts``) are an extra bench of
 the same top in ``signoff/tmr_hub.toml``, which the mutant and coverage
 checks count but gate-level simulation and a release do not. The times are
 the simulator's wall time for one run on one thread, less the 0.48 s of a
@@ -230,6 +230,10 @@ run                       seconds what it does and checks
                                   answers only after this cluster has answered a snoop sent 60
                                   cycles later, in the quiesce. The hub must take that snoop, get
                                   the read's data and then raise ``sys_reset_req``.
+``snoop_pool_timeouts``   0.79    Eight snoops offered in consecutive cycles while the cores are
+                                  stopped, so that the whole snoop pool is taken before the first
+                                  CR, with a window of 16 cycles. Every snoop must time out before
+                                  the cores' late CR, and TIMEOUTS must read 8.
 ========================= ======= ===================================================================
 
 APB transfers back to back

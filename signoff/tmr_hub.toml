@@ -102,4 +102,4 @@ plusargs = ["+test=timeouts", "+test=apb_resets", "+test=resync_uneven", "+test=
             "+test=resync_replay", "+test=late_snoops", "+test=late_responses", "+test=window_change",
             "+test=response_at_timeout", "+test=address_pairs", "+test=resync_back_to_back",
             "+test=quiesce_bursts", "+test=quiesce_snoops",
-            "+test=quiesce_held_read"]
+            "+test=quiesce_held_read", "+test=snoop_pool_timeouts"]
