@@ -171,7 +171,7 @@ run                       seconds what it does and checks
                                   ``sys_error`` must rise exactly 12 cycles after its ``m_arvalid``:
                                   one edge to take the entry, nine ticks, then the timeout and
                                   ``sys_error`` registers. Then TIMEOUTS and the log entry.
-``snoop_data``            1.67    Six bursts of twelve snoops to dirty lines while the program is
+``snoop_data``            1.58    Six bursts of twelve snoops to dirty lines while the program is
                                   stopped, so that every CD skew FIFO fills from empty and the
                                   leading core's beats pass through its prefetch registers and SRAM.
                                   Core A leads at offsets 0/16/32 and then core C at 32/16/0. All
@@ -392,21 +392,24 @@ Known weaknesses
   (``runs/release_1_1.rst``).
 * On release 1.2's RTL the whole sign-off run on mend-5 (bc1b1b9) caught 26
   of 30 in the whole design and 15 of 20 in control logic, and the twelve
-  runs alone 25 of 30 and 15 of 20 (``runs/signoff_mend5.rst``). The one
-  mutant that only the extra bench caught, an address bit of the tracker's
-  age table, is caught by ``resets`` since its timeouts were added (26 of
-  30 by the twelve runs, ``signoff run --only mutants`` on 1c795c6). Two
-  survivors came with the release 1.2 RTL. One holds ``!snoop_full`` at 0
-  in ``snoops_arriving`` (``rtl/hub_ingress.sv``), so that a snoop taken in
-  the cycle in which ``m_acready`` rises again in a quiesce is not seen as
-  arriving. It changes a port only if the pool was full, its last entry
-  was freed and the table's last response arrived in that same cycle, which
-  no run reaches. No proof was run that it changes no port. The other
-  inverts the aging condition of one snoop entry, which then never times
-  out. ``snoop_pool_timeouts`` was added for it and fails on copies of the
-  tracker with entry 0 or entry 7 changed so; it runs in the extra bench
-  after the whole run and is not yet counted by a sign-off run. The other
-  survivors are those of release 1.1.
+  runs alone 25 of 30 and 15 of 20 (``runs/signoff_mend5.rst``). Three
+  tests were added after it. ``resets`` now ends with the timeouts run's
+  losses, so the twelve runs catch the one mutant that only the extra bench
+  caught, an address bit of the tracker's age table. ``snoop_pool_timeouts``
+  catches the inverted aging condition of a snoop entry, which then never
+  times out, and ``snoop_data`` with core C leading catches an inverted data
+  bit of core C's CD SRAM on its way to the prefetch. With them the default
+  draw catches 27 of 30 and 16 of 20, and the twelve runs alone 26 of 30 and
+  15 of 20 (``signoff run --only mutants`` on bf175f6). The survivor that
+  came with the release 1.2 RTL holds ``!snoop_full`` at 0 in
+  ``snoops_arriving`` (``rtl/hub_ingress.sv``), so that a snoop taken in the
+  cycle in which ``m_acready`` rises again in a quiesce is not seen as
+  arriving. It changes a port only if the pool was full, an entry was freed
+  and the table's last response arrived in that same cycle, which no run
+  reaches, and no proof was run that it changes no port. The other
+  survivors are the log's arbitration, the AR skew FIFO's prefetch plan of
+  cores B and C, the tracker's clock request on ``cr_issued``, bit 13 of a
+  flag counter and bit 26 of the cycle counter, as before.
 * The APB chains of ``small_offsets`` have been seen to fail on one broken
   slave, the one that misses a held setup phase (``make apb-chain-fails``).
   No run shows the chains alone catching a slave that starts a held
