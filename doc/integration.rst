@@ -318,6 +318,17 @@ that breaks one of its rules is flagged as faulty and dropped.
 Open at hand-off
 ----------------
 
+Release 1.2 is signed off: the release run on mend-5 (commit 8d0eb6d)
+printed SIGNOFF PASS at the release bars, and every own check passed on the
+same build (``runs/release_1_2.rst``). Its thinnest margins are hold at FF
+from a ``c_wdata`` input (+8.1 ps), the VSS drop (2.40% against 2.5%) and
+setup at SS from ``m_cdready`` (+21.4 ps). The SRAM clock pins lead their
+writers by 18.6 to 29.7 ps at SS. Sign-off's DRC ran on 180 of the die's
+900 windows and did not judge 135,313 markers in 14 rules that stock blocks
+break too, 55 of them GATE.S.1 (``runs/signoff_mend5.rst``, DRC markers by
+rule). In quiesce, ``m_acready`` and ``sys_reset_req`` follow the rules of
+Interface, "Integration rules for the SoC", which changed with release 1.2.
+
 Release 1.1 is signed off: the release run on power-5 (commit 26ccc4b)
 printed SIGNOFF PASS at the release bars, and every own check passed on the
 same build (``runs/release_1_1.rst``). Its thinnest margins are hold at FF

@@ -52,6 +52,9 @@ mend-1    --       d18fe8f      detailed    -32.5     -103.5    6.4 (FF)    0   
 mend-2    --       5a7d537      clock tree  27.3      0.0       5.1 (FF)    --        --   --          function_faults
 mend-3    --       9dc5f9a      ECO, GDS    -25.9     -55.8     15.1 (FF)   0         0    --          function_faults
 mend-4    97,687   f9b6bc3      ECO, GDS    19.4      0.0       15.5 (FF)   0         0    46,763      function_faults
+mend-5    100,446  93766c3      ECO, GDS    2.7       0.0       15.2 (FF)   0         0    47,036      function_faults
+rel-1.2   100,446  93766c3      sign-off    21.4      0.0       8.1 (FF)    --        0    --          signoff_mend5,
+                                                                                                       release_1_2
 ========  =======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
 
 Cells from cts-1 on count every instance but taps and fillers, hold and clock buffers included, so they are

@@ -24,6 +24,13 @@ SIGNOFF PASS at the release bars (29 checks passed, 5 not applicable), and
 every own check passed on the same build (`runs/release_1_1.rst`; Release
 1.1 below).
 
+Release 1.2, which mends nine faults of the function seen at the ports
+(`runs/function_faults.rst`), is **signed off** at commit 8d0eb6d: `make
+release` from a fresh clone of that commit printed SIGNOFF PASS at the
+release bars (29 checks passed, 5 not applicable), and every own check
+passed on the same build (`runs/release_1_2.rst`; Release 1.2 below). Its
+figures are in the table below.
+
 ![layout](doc/layout.png)
 
 The picture is mend-5, the release 1.2 layout (`make layout-picture`);
@@ -41,48 +48,62 @@ team in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The figures come from final-6, the layout of 17e35f7 and e64725b (the same
-DEF), through two runs: the whole sign-off run with `--record` from a fresh
-clone of 17e35f7 (`runs/signoff_final6.rst`) and the release run from a fresh
-clone of e64725b (`runs/release_1_0.rst`). Both printed SIGNOFF PASS, and
-every figure below came out the same in both. The SRAM clock lead is an aim
-of 25 ps, reported for every SRAM pin, and the latency check fails a pin
-only at a lead of 0 ps or less (specification, Clock tree). Release 1.1's
-figures, from power-5, are in Release 1.1 below.
+The figures come from mend-5, the layout of release 1.2 (the RTL of
+93766c3 with the frozen pins), through two runs: the whole sign-off run with
+`--record` from a fresh clone of bc1b1b9 (`runs/signoff_mend5.rst`) and the
+release run from a fresh clone of 8d0eb6d (`runs/release_1_2.rst`), which
+rebuilt the same DEF. Both printed SIGNOFF PASS, and the release run agreed with the whole run's record in all of its figures. The SRAM clock lead is an aim of 25 ps,
+reported for every SRAM pin, and the latency check fails a pin only at a
+lead of 0 ps or less (specification, Clock tree). Release 1.0's and 1.1's
+figures are in their sections below.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 889 ps | met in both modes at SS, TT and FF; worst +21.9 ps (func, SS, `m_cdready` into the CD skid's valid) | whole run and release run on final-6 |
-| hold, both modes, every corner | 0 ps | met; worst +12.8 ps (FF, into an SRAM write-data pin) | whole run and release run on final-6 |
-| clock skew at SS | 80 ps | 51.4 ps (whole tree; 9.8 to 51.4 ps within a branch) | release run on final-6, `make clock-latency` |
-| insertion delay at SS | 350 ps | 301.7 ps (360.7 ps on final-5 with an LVT tree; five attempts in `runs/clock_insertion.rst`) | release run on final-6, `make clock-latency` |
-| SRAM clock pins ahead of their writers | above 0 ps, aim 25 ps | 18.3 to 28.9 ps | release run on final-6, `make clock-latency` |
-| hold buffers | under 10% of cell area | 8.82% | release run on final-6, `make cell-mix` |
-| SLVT cells | at most 25% | 1.14% (the clock tree, its root gates, 546 clock gates and 7 SRAM tap buffers) | release run on final-6, `make cell-mix` |
-| standard-cell idle power | at most 15% of full load | 13.4% (5.89 mW idle, 44.07 mW full load at TT) | release run on final-6, `make idle-power` |
-| total power with SRAMs | (estimate) | 165.2 mW in sign-off's workload with the SRAMs at the stated 4 mW and 2 mW; 128.1 mW full load and 89.9 mW idle by `make idle-power` | whole run and `make idle-power` on final-6 |
-| static IR drop per rail | 2.5% | 1.72% VDD, 2.42% VSS (8.73% and 8.45% on final-4, before the denser grid) | whole run and release run on final-6 |
-| DRC and LVS | clean | pass (129,805 DRC markers in 13 rules that stock blocks break, by rule in `runs/signoff_final6.rst`; LVS traces metal and vias to the cells' pins, as the kit has no LVS deck) | whole run and release run on final-6 |
-| clocks and constraints | clean | pass in both modes: port skew 21.7 ps at SS in func mode (limit 44.45 ps), clock slew 31.6 ps at TT (60 ps), no unconstrained port or endpoint, 21 exceptions each with its reason and its paths | whole run and release run on final-6 |
+| clock, SS 0.63 V 100 C | 889 ps | met in both modes at SS, TT and FF; worst +21.4 ps (func, SS, `m_cdready` into the count of owed CD beats) | whole run and release run on mend-5 |
+| hold, both modes, every corner | 0 ps | met; worst +8.1 ps (FF, the `c_wdata` input into core C's W beat register) | whole run and release run on mend-5 |
+| clock skew at SS | 80 ps | 64.0 ps (whole tree; 6.2 to 58.2 ps within a branch) | whole run on mend-5, `make clock-latency` and release run |
+| insertion delay at SS | 350 ps | 307.1 ps | whole run on mend-5, `make clock-latency` and release run |
+| SRAM clock pins ahead of their writers | above 0 ps, aim 25 ps | 18.6 to 29.7 ps | whole run on mend-5, `make clock-latency` and release run |
+| hold buffers | under 10% of cell area | 7.20% | whole run on mend-5, `make cell-mix` and release run |
+| SLVT cells | at most 25% | 1.12% (1,122 of 100,446 cells) | whole run on mend-5, `make cell-mix` and release run |
+| standard-cell idle power | at most 15% of full load; release 1.1's 4.7 mW idle and 44.07 mW full load | 10.7% (4.21 mW idle, 39.33 mW full load at TT) | whole run on mend-5, `make idle-power` and release run |
+| total power with SRAMs | (estimate) | 163.6 mW in sign-off's workload with the SRAMs at the stated 4 mW and 2 mW; 123.3 mW full load and 88.2 mW idle by `make idle-power` | whole run on mend-5 |
+| static IR drop per rail | 2.5% | 1.73% VDD, 2.40% VSS | whole run and release run on mend-5 |
+| DRC and LVS | clean | pass (135,313 DRC markers in 14 rules that stock blocks break, by rule in `runs/signoff_mend5.rst`; LVS traces metal and vias to the cells' pins, as the kit has no LVS deck) | whole run and release run on mend-5 |
+| clocks and constraints | clean | pass in both modes: port skew 22.3 ps at SS in func mode (limit 44.45 ps), clock slew 36.2 ps at TT (60 ps), no unconstrained port or endpoint, 21 exceptions each with its reason and its paths | whole run and release run on mend-5 |
 | write beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, whole run and release run |
 | read beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, whole run and release run |
-| vote latency | at most 5 cycles | 4 | bench `test=workload`, whole run and release run |
+| AR and AW beats per 1,000 cycles, one of each sent in every cycle | at least 1000 each (one voted beat per cycle per channel) | 1000 and 1000 | bench `test=address_pairs` (extra bench), the simulator on bf175f6 |
+| vote latency | at most 5 cycles | 4 over the whole workload run, its start included, leaving out the cycles in which a channel could not take the beat (Verification, Vote latency bound); every voted beat of every run is held to 5 the same way | bench `test=workload`, whole run and release run |
 | resynchronization | at most 2,500 cycles | 2,422 | bench `test=resync`, whole run and release run |
-| cells | planned 72,845 (the frozen netlist; 50,000 was the first estimate), at most 100,000 | 72,845 at synthesis (24,795 flops, 24 SRAMs, 1,541 clock gates); 102,973 instances routed, taps, fillers and decap cells aside | synthesis of 3393077; final-6 |
-| starting utilization | 53% | 53.0% at the floorplan, 57% placed, 59.0% routed | place-6, final-6 |
+| cells | planned 72,845 (the frozen netlist; 50,000 was the first estimate), at most 100,000 | 73,072 at synthesis (24,810 flops, 24 SRAMs, 1,543 clock gates); 100,446 instances routed, taps, fillers and decap cells aside | whole run on mend-5 |
+| starting utilization | 53% | 53.0% at the floorplan, 58.8% routed | floorplan of the frozen netlist; whole run on mend-5 |
 | outline, fixed at RTL freeze | near square, at most 1:1.2; die at most 86,280 um2 | core 282.906 x 282.960 um, die 293.706 x 293.760 um (86,279 um2) | floorplan of the frozen netlist |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (28 of 30 and 16 of 20 by the twelve bench runs alone) | whole run; release run (twelve runs) |
-| coverage | 90% of lines and branches | 99.1% of lines, 99.1% of branches (97.07% and 97.33% by the twelve bench runs alone) | whole run; release run (twelve runs) |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 (26 of 30 and 15 of 20 by the twelve bench runs alone in the release run; 25 of 30 in the whole run, before `resets` took the timeouts run's losses) | whole run; release run (twelve runs) |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.4% of branches (97.0% and 97.2% by the twelve bench runs alone; 97.00% and 97.22% in the release run) | whole run; release run (twelve runs) |
 
-final-6 is the layout of release 1.0: the RTL of 3393077, the power grid of
-d4171a8 and the clock tree of SLVT buffers and root gates from the trial
-clock-4 (`runs/clock_insertion.rst`). Figures name the run that made them.
-`runs/signoff_final6.rst` has the whole run's verdict lines, worst paths and
-DRC markers by rule, `runs/signoff.csv` its record as the command wrote it,
-and `runs/clock_latency_final6.rst` the latency report per branch and per
-SRAM clock pin. The twelve-run figures come from a run of the bench,
-mutants and coverage with the extra bench left out, as a release judges
-them (`doc/verification.rst`).
+The bound leaves out the cycles in which a beat waits for its channel, and
+two such waits are long. At the workload's start the cores keep up to 28
+reads open against 24 table entries, so voted ARs wait for an entry, and
+counted with those cycles a beat reaches `m_` up to 22 cycles after its
+latest copy. In dual mode a beat is released at the slot of the largest
+configured offset, so with the core of that offset dropped it reaches `m_`
+4 + that offset less the larger voting one cycles after the voting cores'
+later copy (20 cycles at offsets 0/16/32 with core C dropped). Neither is
+counted as a miss here. The first is the table's backpressure, which the
+bound does not measure any more than the interconnect's, and the second
+follows from the release slot (Microarchitecture, Voter and egress).
+Whether either should count against the requirement is open.
+
+mend-5 is the layout of release 1.2: the RTL of 93766c3, the power grid of
+d4171a8, the clock tree of clock-4 and the SRAM clock taps of 01bfacc, with
+the pins of release 1.0 placed from `flow/frozen_pins.txt`
+(`runs/function_faults.rst`). `runs/signoff_mend5.rst` has the whole run's
+verdict lines, worst paths, DRC markers by rule and latency report per
+branch and per SRAM clock pin, and `runs/signoff.csv` its record as the
+command wrote it. The twelve-run figures are those of the release run,
+which judges the bench, mutants and coverage with the extra bench left out
+(`doc/verification.rst`).
 
 `TRACKER_ENTRIES` is 24: at 16 or 20 entries the vote latency reaches 27
 and 11 cycles (`runs/tracker_entries.rst`), so the table stays at 24 though
@@ -92,23 +113,26 @@ a smaller one would bring the cell count nearer the first estimate of
 
 ## Status
 
-Closed, each by the release run on final-6 (`runs/release_1_0.rst`) unless
-another run is named: every target in the table above, at every corner in
-both modes; the specification and interface; both Murphi models with no
-open counterexample (`make model`, about two minutes); the full RTL with all
-24 SRAMs; the testbench with twelve runs (and an extra bench of eleven
-more, counted in the whole run); the constraints by mode; scan with 16
-chains and a flush simulation of the routed netlist; the clock tree
-(insertion 301.7 ps against 350 ps); routing, the ECO stage and the GDS;
+Closed by the release run on mend-5 (`runs/release_1_2.rst`), after the
+whole sign-off run with `--record` on the same layout
+(`runs/signoff_mend5.rst`): every target in the table above, at every
+corner in both modes; the specification and interface; both Murphi models
+with no open counterexample (`make model`, about a minute); the full RTL
+with all 24 SRAMs; the testbench with twelve runs and an extra bench of 23
+more (22 of them counted in the whole run); the constraints by mode; scan
+with 16 chains and a flush simulation of the routed netlist; the clock tree
+(insertion 307.1 ps against 350 ps); routing, the ECO stage and the GDS;
 the hand-off views with their own check (`make views`); and the
-integration notes.
+integration notes. Nothing is open in `signoff/pending`. Releases 1.0 and
+1.1 were closed by their own release runs (`runs/release_1_0.rst`,
+`runs/release_1_1.rst`).
 
-Release 1.1 is closed by its release run on power-5
-(`runs/release_1_1.rst`), after the whole sign-off run with `--record` on
-the same layout (`runs/signoff_power5.rst`); nothing is open in
-`signoff/pending`. Weaknesses of the bench are listed in
+Weaknesses of the bench are listed in
 [doc/verification.rst](doc/verification.rst), among them the mutants that
-survive: six on release 1.0's RTL and seven on release 1.1's.
+survive the default draw: three of 30 and four of 20 on release 1.2's RTL
+with the extra bench of bf175f6. Two long waits that the vote latency
+bound leaves out are described under Targets and results, and whether they
+should count against the requirement is open.
 
 The RTL is frozen, and the outline with it: core 282.906 x 282.960 um, die
 293.706 x 293.760 um (`flow/config.mk`). Later RTL changes need a reason
@@ -180,6 +204,51 @@ Leakage by threshold voltage class and by unit, before and after, is in
 `runs/power_recovery.rst`. The hand-off views of release 1.1 are built from
 a checkout of 26ccc4b by `make gds views`, as for release 1.0.
 
+## Release 1.2
+
+Release 1.2 keeps the outline, pins and port rules of 1.1 and mends nine
+faults of the function seen at the ports: stale bundles shown after an
+offset grows, a resync started just after another, quiesce bursts of the
+wrong length, the reset request with snoops open, W and CD beats up to
+seven cycles late, AR and AW sharing one allocation a cycle, and three
+faults of the tracker's timeouts (`runs/function_faults.rst`). Each has a
+run of the testbench that fails on 1.1's RTL. Where a mend changes what the
+ports show, the interface says the new rule: in quiesce `m_acready` stays
+up while a read or write is open and then falls, and `sys_reset_req`
+follows within 45 cycles at any snoop rate (Interface, Integration rules
+for the SoC). Release 1.1 stays buildable from 26ccc4b.
+
+| item | release 1.2 |
+|---|---|
+| commit built by the release run | 8d0eb6d (RTL of 93766c3, flow of bc1b1b9, testbench of 1c795c6) |
+| layout | mend-5 |
+| verdict | SIGNOFF PASS at the release bars: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; the record of the whole run on mend-5 (`runs/signoff_mend5.rst`) agreed in all 24 items |
+| own checks on the same build | clock latency, scan flush, cell mix and idle power (with the 4.7 mW and 44.07 mW bounds of release 1.1) passed, and each refused its bad input |
+| thinnest margins | hold +8.1 ps at FF from a `c_wdata` input; VSS drop 2.40% against 2.5%; setup +21.4 ps at SS from `m_cdready` |
+| record | `runs/release_1_2.rst` |
+
+Release 1.1 against release 1.2, each figure from its release run unless
+another run is named (`runs/release_1_1.rst`, `runs/release_1_2.rst`):
+
+| figure | release 1.1 (power-5) | release 1.2 (mend-5) |
+|---|---|---|
+| idle standard-cell power at TT (target 4.7 mW) | 4.16 mW | 4.21 mW |
+| full load at TT (target at most 44.07 mW) | 42.56 mW | 39.33 mW |
+| total power with the SRAMs at the stated figures (estimate) | 163.7 mW in sign-off's workload | 163.6 mW in sign-off's workload |
+| worst setup | +23.1 ps at SS | +21.4 ps at SS |
+| worst hold | +6.1 ps at FF | +8.1 ps at FF |
+| skew and insertion at SS | 60.0 ps and 293.8 ps | 64.0 ps and 307.1 ps |
+| SRAM clock leads | 11.2 to 28.6 ps | 18.6 to 29.7 ps |
+| hold buffers and SLVT | 8.84% and 1.08% | 7.20% and 1.12% |
+| IR drop per rail | 1.67% VDD, 2.40% VSS | 1.73% VDD, 2.40% VSS |
+| cells at synthesis, routed | 72,853, 102,941 | 73,072, 100,446 |
+| AR and AW sent together | every other cycle | 1000 and 1000 beats per 1,000 cycles (`test=address_pairs`, the simulator) |
+| mutants by the twelve runs | 27 of 30, 16 of 20 | 26 of 30, 15 of 20 |
+| coverage by the twelve runs | 97.09% and 97.36% | 97.00% and 97.22% |
+
+The hand-off views of release 1.2 are built from a checkout of 8d0eb6d by
+`make gds views`, as for the earlier releases.
+
 ## Test command
 
 CI runs `.ci/run`, which calls
@@ -204,15 +273,15 @@ checks on the final layout: `make own-checks` (clock latency per branch and
 SRAM, the scan flush, the cell mix of hold buffers, SLVT cells and
 utilization, and idle power, with release 1.1's bounds of 4.7 mW idle and 44.07 mW full
 load) and `make own-checks-fail`, in which each of
-them and the views' check refuse a bad input. The layout takes about ten
-minutes from RTL to GDS on 8 threads here, and the views about three. The
-whole sign-off run on final-6 took 3 hours 7 minutes here (17:58 to 21:05),
-most of it in the constraint audit, which traces every port twice on one
-thread per mode; `make signoff` took 3 hours 23 minutes in all.
-`make release` does the same with sign-off's release bars (`--release`,
-which writes no record and needs an empty pending list) in
-`build/signoff_release`, and exits non-zero unless the verdict is SIGNOFF
-PASS and every own check passes; it took 3 hours 21 minutes on e64725b.
+them and the views' check refuse a bad input. The layout takes about five
+minutes from RTL to GDS on 8 threads on the current machine, and the views
+about three. `make signoff` on mend-5 took 1 hour 33 minutes (01:45 to
+03:18), most of it in the constraint audit, which traces every port twice
+on one thread per mode. `make release` does the same with sign-off's
+release bars (`--release`, which writes no record and needs an empty
+pending list) in `build/signoff_release`, and exits non-zero unless the
+verdict is SIGNOFF PASS and every own check passes; it took 1 hour 22
+minutes on 8d0eb6d.
 Reports for the records: `make clock-corners` (clock arrivals at TT and
 FF), `make sram-inputs` (hold buffers and slacks at the SRAM inputs),
 `make model-clock` (the timing models' clock paths) and `make drc-markers`
