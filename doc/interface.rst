@@ -189,14 +189,19 @@ register and the bundle register, then six cycles through the line). The offsets
 0 and 32 in the OFFSET register. The three cores therefore see the same
 sequence, cycle for cycle, shifted by their offsets. The rule holds in every
 cycle, also after an offset is raised: the core is then shown the cycles of
-8 + its new offset before, so it sees some of them again. Offsets are
+8 + its new offset before, so it sees some of them again. While an offset
+changes between odd and even, which happens only while the cores are
+halted or held in reset, a core can be shown for up to three cycles the
+bundle of one cycle earlier or later. Offsets are
 raised only while the cores are halted or held in reset.
 
 Outbound vote. A beat that a core sends in a cycle when its replayed ready
 is 1 is taken. The copies of a beat are released together and voted, and
 the voted beat is at the ``m_`` port four cycles after the latest copy was at
 its core port, five for a W beat released together with its burst's AW and
-a CD beat released with its CR. With offsets 0/16/32, core A's copy of a
+a CD beat released with its CR, and a W or CD beat that reaches ``m_``
+within three cycles after a beat of its channel that waited for its AW or
+CR can take one cycle more. With offsets 0/16/32, core A's copy of a
 beat reaches ``m_`` 36 cycles after A sent it. A beat is released at the slot
 of the largest configured offset in every mode, so in dual mode without the
 core of that offset it reaches ``m_`` later than four cycles after the
