@@ -318,6 +318,13 @@ that breaks one of its rules is flagged as faulty and dropped.
 Open at hand-off
 ----------------
 
+The vote latency in dual mode is a listed miss (``signoff/pending``). With
+the core of the largest configured offset dropped, a voted beat reaches
+``m_`` 4 + that offset less the larger voting offset cycles after the
+voting cores' later copy, up to 36 cycles at offsets 0/0/32, against the
+requirement's five (Interface, What the cores see). The vote latency of
+release 1.2's records leaves dual mode out.
+
 Release 1.2 is signed off: the release run on mend-5 (commit 8d0eb6d)
 printed SIGNOFF PASS at the release bars, and every own check passed on the
 same build (``runs/release_1_2.rst``). Its thinnest margins are hold at FF

@@ -204,9 +204,10 @@ within three cycles after a beat of its channel that waited for its AW or
 CR can take one cycle more. With offsets 0/16/32, core A's copy of a
 beat reaches ``m_`` 36 cycles after A sent it. A beat is released at the slot
 of the largest configured offset in every mode, so in dual mode without the
-core of that offset it reaches ``m_`` later than four cycles after the
-voting cores' later copy (20 cycles at offsets 0/16/32 with core C
-dropped).
+core of that offset it reaches ``m_`` 4 + that offset less the larger
+voting offset cycles after the voting cores' later copy (20 cycles at
+offsets 0/16/32 with core C dropped, 36 at 0/0/32), which misses the
+requirement's five cycles.
 
 Throughput. Each outbound channel takes one beat a cycle from every core,
 and every inbound channel delivers one beat a cycle. A grant is withheld

@@ -159,7 +159,8 @@ registers (cycle *n+2*). The latest copy of a beat therefore reaches the
 at ``latest_offset`` in every mode, so in dual mode with the dropped core at
 the largest offset a beat reaches the ``m_`` port 4 + ``latest_offset`` minus
 the larger voting offset cycles after the later voting copy (20 cycles at
-offsets 0/16/32 with core C dropped).
+offsets 0/16/32 with core C dropped), which misses the requirement's five
+cycles.
 
 Vote. In triple mode the beat is the bitwise majority, and a core is
 flagged in ``disagree`` when its valid bit or payload differs from the

@@ -154,7 +154,10 @@ Vote latency. The latest copy of a beat passes the port register, the FIFO
 head, the transport register at the voter and the ``m_`` output register: four
 cycles, one under the five allowed. A W beat released in the same cycle as
 its burst's AW waits one cycle more, because W never goes ahead of its AW
-at the ``m_`` port, and so does a CD beat released with its CR. About 1,360 bits (AW 83, AR 83, W 145,
+at the ``m_`` port, and so does a CD beat released with its CR. In dual
+mode without the core of the largest offset, a beat still waits for that
+offset's slot and misses the five cycles (Interface, What the cores see).
+About 1,360 bits (AW 83, AR 83, W 145,
 CR 5, CD 129, RACK and WACK, with valids, from three cores) meet at the
 voter.
 

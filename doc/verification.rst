@@ -30,15 +30,33 @@ core sent no copy or is dropped. Every run
 ends with ``BENCH PASS`` only when every check passed, and a watchdog ends a
 run that hangs with ``BENCH FAIL``.
 
-Vote latency bound. Every voted beat of every run must enter its ``m_``
-register at most five cycles after its latest copy, and no earlier than
-four. Only the cycles in which its channel could not take it are left out,
-each counted from the ports: the ``m_`` register held a beat with ready 0
-or took an earlier beat of the channel, fewer than two table entries were
-free for an AR or AW (an entry counts from its AR or AW at ``m_`` to three
-cycles after its last R or its B at ``m_``), or no burst was open at ``m_``
-for a W or CD beat. Beats voted in a quiesce, or in order during a resync,
-are not bound.
+Vote latency. The requirement's latency of a voted beat counts from its
+latest voting copy at a core port, in dual mode the later of the two voting
+cores' copies, to the cycle in which it enters its ``m_`` register. Left
+out are the cycles in which its channel could not take it, counted from
+the ports and from the beat's release slot on, the cycle in which the core
+of the largest configured offset showed or would have shown its copy: the
+``m_`` register held a beat with ready 0 or took an earlier beat of the
+channel, fewer than two table entries were free for an AR or AW (an entry
+counts from its AR or AW at ``m_`` to three cycles after its last R or its
+B at ``m_``), or no burst was open at ``m_`` for a W or CD beat. A beat
+held by the table is held by the table's size, which the requirements fix,
+as one behind a low ``m_`` ready is held by the interconnect.
+
+Two checks use this count. The release slot bound fails a run in which a
+voted beat enters its ``m_`` register more than five or fewer than four
+cycles after its release slot, the same cycles left out. In triple mode,
+and in dual mode with the core of the largest offset voting, the release
+slot is the latest copy, so there a beat over the requirement's five
+cycles fails the run. In dual mode without that core a beat is released
+that offset less the larger voting offset later (Interface, What the cores
+see), which misses the requirement. The bench counts these beats without
+failing the run: each run prints ``FIGURE vote_latency_cycles``, its
+largest latency (the workload's over its whole run), and a note starting
+``MISS`` with the number of beats over five cycles. Sign-off's goal on the
+largest figure of the bench's runs judges them, and the miss is listed in
+``signoff/pending``. Beats voted in a quiesce, or in order during a resync
+(its halt, drain and copy), are neither bound nor counted.
 
 Other checks at the ports in every run:
 
@@ -65,7 +83,7 @@ Runs
 The first twelve runs are the entries of ``design.json``'s bench, which
 sign-off also runs on the synthesized and final netlists and takes the
 workload's activity from. The sign-off command allows a bench twelve runs,
-so the last 23 (``timeouts`` to ``snoop_pool_timeouts``) are an extra bench of
+so the last 24 (``timeouts`` to ``dual_latency``) are an extra bench of
 the same top in ``signoff/tmr_hub.toml``, which the mutant and coverage
 checks count but gate-level simulation and a release do not. The times are
 the simulator's wall time for one run on one thread, less the 0.48 s of a
@@ -235,6 +253,15 @@ run                       seconds what it does and checks
                                   stopped, so that the whole snoop pool is taken before the first
                                   CR, with a window of 16 cycles. Every snoop must time out before
                                   the cores' late CR, and TIMEOUTS must read 8.
+``dual_latency``          1.59    Offsets 0/16/32, 8/30/20, 0/0/32 and 0/16/32 again, with core C, B,
+                                  C and then A flipping a bit of its first AR and resync disabled,
+                                  so that the hub runs 1,500 cycles of reads, writes and snoops in
+                                  dual mode. For each case a note gives the vote latency from the
+                                  later voting copy; the run fails where its largest value is not
+                                  4 or 5 plus the largest offset less the larger voting offset, or
+                                  where beats over five cycles come without such a difference of 2
+                                  or more, or with another. It prints 36, from 0/0/32 (timed on
+                                  release 1.2's RTL).
 ========================= ======= ===================================================================
 
 APB transfers back to back
@@ -328,6 +355,11 @@ Known weaknesses
   waiting time than the hub caused. With one entry left, AR and AW both
   have their waiting cycles left out, which is looser by at most one cycle
   for each such cycle.
+* The requirement's vote latency is counted in dual mode, not enforced:
+  there a run fails only for a beat late against its release slot. Beats
+  of a resync's halt and drain, which are released at the same slot with
+  the flagged core dropped, are voted in order by the model and not
+  counted, so the miss is not measured there.
 * In a resync or quiesce the ``x_irq`` check also accepts the voting
   pair's larger offset and its neighbours, so it is looser there than in
   steady running.

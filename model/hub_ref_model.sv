@@ -18,6 +18,7 @@ module hub_ref_model
   typedef struct {
     logic [PAYLOAD_WIDTH-1:0] payload;
     longint latest;
+    longint slot_latest;
     logic optional;
     logic bound;
   } expected_t;
@@ -117,6 +118,10 @@ module hub_ref_model
 
   function automatic longint expected_latest(input int ch);
     return expected[ch][expected_head[ch] % EXPECTED_DEPTH].latest;
+  endfunction
+
+  function automatic longint expected_slot_latest(input int ch);
+    return expected[ch][expected_head[ch] % EXPECTED_DEPTH].slot_latest;
   endfunction
 
   function automatic logic expected_bound(input int ch);
@@ -235,6 +240,7 @@ module hub_ref_model
     expected_t entry;
     entry.payload = payload;
     entry.latest = latest;
+    entry.slot_latest = latest;
     entry.optional = 1'b0;
     entry.bound = 1'b1;
     if (expected_size(ch) >= EXPECTED_DEPTH) begin
@@ -325,6 +331,7 @@ module hub_ref_model
     logic majority_valid;
     logic [PAYLOAD_WIDTH-1:0] majority;
     longint latest;
+    longint copy_latest;
     int voters;
     int a;
     int b;
@@ -347,13 +354,19 @@ module hub_ref_model
     id_known = 1'b0;
     for (int ch = 0; ch < OUT_CHANNELS; ch++) begin
       // The hub releases a slot at the largest configured offset, also when that core sent no
-      // copy or is dropped, so the latency counts from the cycle it would have shown its copy
+      // copy or is dropped: latest is the cycle in which that core showed or would have shown
+      // its copy, copy_latest the later voting copy, which the two differ from in dual mode
+      // without the core of the largest offset
       latest = 0;
+      copy_latest = 0;
       for (int i = 0; i < CORES; i++) begin
         valid[i] = ring[i][ch][index].valid;
         copy[i] = ring[i][ch][index].payload;
         if (vote_mask[i] && valid[i]) begin
           latest = ring[i][ch][index].cycle - longint'(offset_config[i]) + longint'(latest_offset());
+          if (ring[i][ch][index].cycle > copy_latest) begin
+            copy_latest = ring[i][ch][index].cycle;
+          end
         end
       end
       if (mode == MODE_TRIPLE) begin
@@ -393,7 +406,8 @@ module hub_ref_model
           disagree[a] = 1'b1;
           disagree[b] = 1'b1;
         end else if (valid[a] && disagree == '0) begin
-          predict(ch, copy[a], latest);
+          predict(ch, copy[a], copy_latest);
+          expected[ch][(expected_tail[ch] - 1) % EXPECTED_DEPTH].slot_latest = latest;
         end
       end
     end

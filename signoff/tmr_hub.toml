@@ -102,4 +102,10 @@ plusargs = ["+test=timeouts", "+test=apb_resets", "+test=resync_uneven", "+test=
             "+test=resync_replay", "+test=late_snoops", "+test=late_responses", "+test=window_change",
             "+test=response_at_timeout", "+test=address_pairs", "+test=resync_back_to_back",
             "+test=quiesce_bursts", "+test=quiesce_snoops",
-            "+test=quiesce_held_read", "+test=snoop_pool_timeouts"]
+            "+test=quiesce_held_read", "+test=snoop_pool_timeouts", "+test=dual_latency"]
+
+# The requirement's vote latency in every run of the bench, dual mode included, where the locked goal
+# on bench_vote_latency_cycles judges the workload's run alone (triple mode)
+[[goal]]
+figure = "bench_max_vote_latency_cycles"
+max = 5
