@@ -432,7 +432,9 @@ Known weaknesses
   times out, and ``snoop_data`` with core C leading catches an inverted data
   bit of core C's CD SRAM on its way to the prefetch. With them the default
   draw catches 27 of 30 and 16 of 20, and the twelve runs alone 26 of 30 and
-  15 of 20 (``signoff run --only mutants`` on bf175f6). The survivor that
+  15 of 20 (``signoff run --only mutants`` on bf175f6; the whole run dual-1
+  on 6b35d3c, with ``dual_latency`` added, caught the same 27 and 16 and left the
+  same survivors). The survivor that
   came with the release 1.2 RTL holds ``!snoop_full`` at 0 in
   ``snoops_arriving`` (``rtl/hub_ingress.sv``), so that a snoop taken in the
   cycle in which ``m_acready`` rises again in a quiesce is not seen as

@@ -55,6 +55,7 @@ mend-4    97,687   f9b6bc3      ECO, GDS    19.4      0.0       15.5 (FF)   0   
 mend-5    100,446  93766c3      ECO, GDS    2.7       0.0       15.2 (FF)   0         0    47,036      function_faults
 rel-1.2   100,446  93766c3      sign-off    21.4      0.0       8.1 (FF)    --        0    --          signoff_mend5,
                                                                                                        release_1_2
+dual-1    100,446  93766c3      sign-off    21.4      0.0       8.1 (FF)    --        0    --          signoff_dual_latency
 ========  =======  ===========  ==========  ========  ========  ==========  ========  ===  ==========  ==========================
 
 Cells from cts-1 on count every instance but taps and fillers, hold and clock buffers included, so they are
@@ -83,3 +84,8 @@ router violations and area were not read into this table. rel-1.1 is the release
 rebuilt power-5's DEF byte for byte, as the whole sign-off run of 7fb80e4 (``signoff_power5``) had; its
 slacks are sign-off's (setup at SS, hold at FF) and its DRC column is sign-off's router violations. final-4 was built again from
 4a07015 on a new machine with the same figures, and its whole sign-off run is ``signoff_final4``.
+
+dual-1 is the whole sign-off run of 6b35d3c, whose bench counts the vote latency in dual mode from the later
+voting copy. It reused the build folder of the bc1b1b9 run, whose layout stages make found up to date, so its
+DEF is mend-5's; its slacks are sign-off's (setup at SS, hold at FF) and its verdict is SIGNOFF OPEN, with the
+vote latency goal open (``signoff_dual_latency``).

@@ -29,7 +29,11 @@ Release 1.2, which mends nine faults of the function seen at the ports
 release` from a fresh clone of that commit printed SIGNOFF PASS at the
 release bars (29 checks passed, 5 not applicable), and every own check
 passed on the same build (`runs/release_1_2.rst`; Release 1.2 below). Its
-figures are in the table below.
+figures are in the table below. Its vote latency figure leaves dual mode
+out. Counted from the later voting copy, as the bench now counts it, dual
+mode without the core of the largest offset misses the requirement's five
+cycles. The miss is open in `signoff/pending`, so no later release passes
+the release bars until it is closed.
 
 ![layout](doc/layout.png)
 
@@ -52,7 +56,11 @@ The figures come from mend-5, the layout of release 1.2 (the RTL of
 93766c3 with the frozen pins), through two runs: the whole sign-off run with
 `--record` from a fresh clone of bc1b1b9 (`runs/signoff_mend5.rst`) and the
 release run from a fresh clone of 8d0eb6d (`runs/release_1_2.rst`), which
-rebuilt the same DEF. Both printed SIGNOFF PASS, and the release run agreed with the whole run's record in all of its figures. The SRAM clock lead is an aim of 25 ps,
+rebuilt the same DEF. Both printed SIGNOFF PASS, and the release run agreed with the whole run's record in all of its figures. The vote latency row comes from a third
+run on the same layout, dual-1, the whole run of 6b35d3c, whose bench counts dual
+mode from the later voting copy (`runs/signoff_dual_latency.rst`): it printed
+SIGNOFF OPEN, with every check passed but that goal, and wrote the same
+22 figures as the bc1b1b9 run. The SRAM clock lead is an aim of 25 ps,
 reported for every SRAM pin, and the latency check fails a pin only at a
 lead of 0 ps or less (specification, Clock tree). Release 1.0's and 1.1's
 figures are in their sections below.
@@ -74,26 +82,26 @@ figures are in their sections below.
 | write beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, whole run and release run |
 | read beats per 1,000 cycles | at least 1000 | 1000 | bench `test=workload`, whole run and release run |
 | AR and AW beats per 1,000 cycles, one of each sent in every cycle | at least 1000 each (one voted beat per cycle per channel) | 1000 and 1000 | bench `test=address_pairs` (extra bench), the simulator on bf175f6 |
-| vote latency | at most 5 cycles | 4 over the whole workload run, its start included, leaving out the cycles in which a channel could not take the beat (Verification, Vote latency bound); every voted beat of every run is held to 5 the same way | bench `test=workload`, whole run and release run |
+| vote latency | at most 5 cycles | **missed in dual mode** without the core of the largest configured offset: 4 + that offset less the larger voting offset cycles after the later voting copy (one more for a W beat released with its AW), 21 in the twelve runs (`test=faults`, 0/16/32 with core C dropped) and 36 at 0/0/32 (`test=dual_latency`); listed in `signoff/pending`. Met elsewhere: 4 over the whole workload run, its start included, leaving out the cycles in which a channel could not take the beat (Verification, Vote latency) | whole run dual-1 of 6b35d3c on mend-5 (`bench_max_vote_latency_cycles` 21, `bench_vote_latency_cycles` 4); `test=dual_latency` in the simulator on 6b35d3c |
 | resynchronization | at most 2,500 cycles | 2,422 | bench `test=resync`, whole run and release run |
 | cells | planned 72,845 (the frozen netlist; 50,000 was the first estimate), at most 100,000 | 73,072 at synthesis (24,810 flops, 24 SRAMs, 1,543 clock gates); 100,446 instances routed, taps, fillers and decap cells aside | whole run on mend-5 |
 | starting utilization | 53% | 53.0% at the floorplan, 58.8% routed | floorplan of the frozen netlist; whole run on mend-5 |
 | outline, fixed at RTL freeze | near square, at most 1:1.2; die at most 86,280 um2 | core 282.906 x 282.960 um, die 293.706 x 293.760 um (86,279 um2) | floorplan of the frozen netlist |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 (26 of 30 and 15 of 20 by the twelve bench runs alone in the release run; 25 of 30 in the whole run, before `resets` took the timeouts run's losses) | whole run; release run (twelve runs) |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.4% of branches (97.0% and 97.2% by the twelve bench runs alone; 97.00% and 97.22% in the release run) | whole run; release run (twelve runs) |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 with the extra bench of 24 runs (26 of 30 and 15 of 20 by the twelve bench runs alone in the release run; 25 of 30 in the whole run on bc1b1b9, before `resets` took the timeouts run's losses and two runs were added) | dual-1; release run (twelve runs); whole run |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.4% of branches (97.00% and 97.22% by the twelve bench runs alone in the release run) | whole run and dual-1; release run (twelve runs) |
 
-The bound leaves out the cycles in which a beat waits for its channel, and
-two such waits are long. At the workload's start the cores keep up to 28
-reads open against 24 table entries, so voted ARs wait for an entry, and
-counted with those cycles a beat reaches `m_` up to 22 cycles after its
-latest copy. In dual mode a beat is released at the slot of the largest
-configured offset, so with the core of that offset dropped it reaches `m_`
-4 + that offset less the larger voting one cycles after the voting cores'
-later copy (20 cycles at offsets 0/16/32 with core C dropped). Neither is
-counted as a miss here. The first is the table's backpressure, which the
-bound does not measure any more than the interconnect's, and the second
-follows from the release slot (Microarchitecture, Voter and egress).
-Whether either should count against the requirement is open.
+The latency leaves out the cycles in which a beat waits for its channel.
+At the workload's start the cores keep up to 28 reads open against 24 table
+entries, so voted ARs wait for an entry, and counted with those cycles a
+beat reaches `m_` up to 22 cycles after its latest copy. This is no miss:
+the requirements fix the table's size, and a beat held by the table is held
+as one behind a low `m_` ready is. In dual mode a beat is released at the
+slot of the largest configured offset, which keeps the grant return and the
+three release schedules aligned (Microarchitecture, Voter and egress), so
+with the core of that offset dropped every voted beat misses the five
+cycles. Moving the slot at a mode change would need the grants stopped and
+the schedules emptied in mid-traffic, and the beats already sent at the
+change would still be late. The miss is open in `signoff/pending`.
 
 mend-5 is the layout of release 1.2: the RTL of 93766c3, the power grid of
 d4171a8, the clock tree of clock-4 and the SRAM clock taps of 01bfacc, with
@@ -113,26 +121,32 @@ a smaller one would bring the cell count nearer the first estimate of
 
 ## Status
 
+Open: the vote latency in dual mode without the core of the largest
+configured offset, which misses the requirement's five cycles (Targets and
+results). It is the one row of `signoff/pending`, and the whole run dual-1
+on mend-5 (6b35d3c, `runs/signoff_dual_latency.rst`) printed SIGNOFF OPEN
+with 27 checks passed, that goal open, and every own check passed and
+refusing its bad input. The block is therefore not signed off past release
+1.2, and `make release` cannot pass until the miss is closed.
+
 Closed by the release run on mend-5 (`runs/release_1_2.rst`), after the
 whole sign-off run with `--record` on the same layout
-(`runs/signoff_mend5.rst`): every target in the table above, at every
-corner in both modes; the specification and interface; both Murphi models
-with no open counterexample (`make model`, about a minute); the full RTL
-with all 24 SRAMs; the testbench with twelve runs and an extra bench of 23
-more (22 of them counted in the whole run); the constraints by mode; scan
-with 16 chains and a flush simulation of the routed netlist; the clock tree
-(insertion 307.1 ps against 350 ps); routing, the ECO stage and the GDS;
-the hand-off views with their own check (`make views`); and the
-integration notes. Nothing is open in `signoff/pending`. Releases 1.0 and
-1.1 were closed by their own release runs (`runs/release_1_0.rst`,
-`runs/release_1_1.rst`).
+(`runs/signoff_mend5.rst`), and held in dual-1: every other target in the
+table above, at every corner in both modes; the specification and
+interface; both Murphi models with no open counterexample (`make model`,
+about a minute); the full RTL with all 24 SRAMs; the testbench with twelve
+runs and an extra bench of 24 more, all counted in dual-1; the constraints
+by mode; scan with 16 chains and a flush simulation of the routed netlist;
+the clock tree (insertion 307.1 ps against 350 ps); routing, the ECO stage
+and the GDS; the hand-off views with their own check (`make views`); and
+the integration notes. Releases 1.0 and 1.1 were closed by their own
+release runs (`runs/release_1_0.rst`, `runs/release_1_1.rst`).
 
 Weaknesses of the bench are listed in
 [doc/verification.rst](doc/verification.rst), among them the mutants that
 survive the default draw: three of 30 and four of 20 on release 1.2's RTL
-with the extra bench of bf175f6. Two long waits that the vote latency
-bound leaves out are described under Targets and results, and whether they
-should count against the requirement is open.
+with the extra bench (dual-1). The vote latency in dual mode is a
+listed miss (Targets and results).
 
 The RTL is frozen, and the outline with it: core 282.906 x 282.960 um, die
 293.706 x 293.760 um (`flow/config.mk`). Later RTL changes need a reason
